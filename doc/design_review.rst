@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. Each finding below has the failing
+case, its severity, the fix that the plan now carries and the test or run that
+covers it. A run named here is a testbench run (``+test=NAME``), a protocol
+model (``make model``) or a flow run recorded in runs/.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Twelve rows in a row to one partition. Row 8 takes the F2 bypass
+       from row 7, which still carries the busy bit that the flush has just
+       cleared, and stalls for ever. A whole-entry write would also write
+       the busy bit back.
+     - serious
+     - Each busy bit has its own write enable. The clear is applied to the
+       table, to the F1 capture, to the held F2 copy and to the last-row
+       entry, and a stalled row is evaluated again in every cycle.
+     - fill_pipeline model, runs ``sorted`` and ``busyclear``
+   * - DR-2
+     - At 128 partitions the map names banks 4 to 7, and with appends
+       winning every conflict a four-bank read never finds a free cycle.
+     - serious
+     - At 128 partitions line 1 lives at address p + 128 and bank =
+       segment. The flush reads each segment whenever its bank is free, into
+       a 64 B line register.
+     - flush_messages model, run ``workload`` (queue peak)
+   * - DR-3
+     - From the first to the last append, 32,768 rows take at least 4,099
+       cycles, so the figure cannot reach 8.
+     - serious
+     - The figure counts appends in the steady-state window only, through
+       the slices' window registers.
+     - run ``workload`` (``FIGURE rows_per_cycle``)
+   * - DR-4
+     - RREADY depends on RID in the same cycle, and the two 420 ps budgets
+       leave 67.5 ps for the path.
+     - serious
+     - Two-entry skid buffer on each R channel and RREADY from a register.
+     - top sign-off timing (not yet run), run ``backpressure``
+   * - DR-5
+     - From the west edge the farthest slice pin is about 1,035 um away,
+       so insertion reaches 590 to 720 ps.
+     - serious
+     - ``core_clk`` enters at the north edge between columns 1 and 2, and
+       every tree level uses double width and LVT or SLVT buffers.
+     - insertion and skew script on the flat layout (not yet run)
+   * - DR-6
+     - The spine's west end carries about 4,930 signals, more than a 170 um
+       spine can take on M4 and M6.
+     - serious
+     - A 200 um spine, and the read-back ORed along each row.
+     - top global route overflow, recorded in runs/
+   * - DR-7
+     - A 100 um bump pitch gives about 3% drop at the top alone.
+     - serious
+     - Bumps 50 um apart per rail, feed points on the M9 straps under each
+       pad.
+     - top sign-off ir (not yet run)
+   * - DR-8
+     - A reset of one domain alone leaves the FIFO pointers inconsistent, so
+       entries replay or stale words are read.
+     - serious
+     - Each reset is synchronized into both domains and clears both
+       pointers, their copies, the decoder and the packer. The streams stay
+       closed until both domains are out of reset.
+     - runs ``reset_core``, ``reset_sched``, ``reset_both``
+   * - DR-9
+     - With WREADY low for 200 cycles the 32-entry queue fills in about 130
+       cycles and the next full line is lost.
+     - serious
+     - F2 stalls every row while the registered queue count is 29 or more.
+     - flush_messages model, run ``backpressure``
+   * - DR-10
+     - Synchronous resets act two or three cycles after the pin, so AWVALID
+       and WVALID stay high into the fabric's reset.
+     - serious
+     - Each handshake output is gated by its own domain's reset pin, as a
+       bounded asynchronous path.
+     - bench assertion in every run, four-state reset simulation (not yet
+       written)
+   * - DR-11
+     - The top's cell estimate leaves out about 12,700 spine repeaters.
+     - minor
+     - The budget counts them.
+     - top placement cell count in runs/
+   * - DR-12
+     - Stitching by location mixes ``sched_clk`` and ``core_clk`` registers
+       in one chain and misses hold by hundreds of ps.
+     - minor
+     - The ``sched_clk`` registers have a chain of their own, and shift
+       mode times the test clocks as related.
+     - scan shift simulation and shift-mode timing (not yet run)
+   * - DR-13
+     - At 256 partitions all partitions start on line 0, so early appends
+       crowd banks 0 to 3 and the queue fills at start-up.
+     - minor
+     - The per-bank flush read of DR-2.
+     - run ``workload`` (queue peak)
+
+Findings of the second review
+-----------------------------
+
+These cases were found by reading the plan after the first review. Each
+entry says what the design now does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - A busy clear that lands in the cycle in which the completing row is in
+       F1, or while a row is held in F2 by the queue threshold, misses the
+       one-cycle bypass. The captured busy bit stays set and the row stalls
+       for ever.
+     - serious
+     - Every clear is applied to the copy being captured from F1 and to the
+       copy held in F2, as well as to the table and the last-row entry.
+     - fill_pipeline model (weak variant shows the hang), run
+       ``busyclear``
+   * - DR-15
+     - A reordering fabric returns one slice's beats back to back. Each beat
+       needs two cycles on the slice's link, and a RREADY rule that looks
+       only at credit accepts a beat with no room for it.
+     - serious
+     - RREADY is high only while the skid buffer has room after the
+       current cycle's moves, and the head moves on only when its slice's
+       link is free and it has credit.
+     - run ``backpressure`` with a reordering, bunching memory
+   * - DR-16
+     - A core reset alone in the middle of a command packet clears the
+       decoder, which then takes the packet's next payload word as a header.
+       A cut response packet has no ``rsp_last``.
+     - serious
+     - Packet-open flags in the ``sched_clk`` domain, cleared only by
+       ``sched_rst_n``. The rest of a cut command packet is dropped through
+       ``cmd_last``, and a cut response packet is closed with ERROR code 4.
+     - run ``reset_core``
+   * - DR-17
+     - Eight identical slices on a broadcast bus cannot tell which one a
+       cursor write is for, so per-slice cursors cannot be set.
+     - serious
+     - The top decodes the slice number and drives ``cfg_valid`` of the
+       addressed slice only, or of all eight for a broadcast. This adds
+       seven spine wires.
+     - runs ``config`` and ``workload`` (per-slice cursors)
+
+Open weaknesses
+---------------
+
+A partition sequence that keeps one bank busy in every cycle (each row at the
+same segment offset of a different partition) can delay the head line of the
+flush queue until the queue threshold stalls the appends. The design then
+loses throughput but never deadlocks. The priority hysteresis of the first
+late change addresses it.

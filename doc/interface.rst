@@ -1,0 +1,444 @@
+Jollytail-RPU interface
+=======================
+
+Jollytail-RPU reads up to four 64-bit columns of a table over two AXI4
+manager ports, computes an 8-bit radix of each row's key, and writes the rows
+into 64 B lines per partition at a cursor that you set for each partition in
+each slice. You control it with packets on a 64-bit command stream in the
+``sched_clk`` domain and read results on a response stream in the same
+domain. This document gives everything that is seen at the ports and
+registers of ``rpu_top`` and ``rpu_slice``. The floorplan, clocking and
+budgets are in the Jollytail-RPU plan.
+
+Parameters and sizes
+--------------------
+
+============== ======= =====================================================
+Name           Value   Meaning
+============== ======= =====================================================
+``PARTITIONS`` 256     Partitions per slice (128 is also supported)
+radix bits     8       log2(``PARTITIONS``), 7 at 128 partitions
+banks          8       ``PARTITIONS`` / 32 data macros per slice
+slices         8       ``u_slice_0`` to ``u_slice_7``
+column beat    256 b   four 64-bit elements of one column
+line           64 B    four 16 B segments
+============== ======= =====================================================
+
+Normal operation
+----------------
+
+A job proceeds as follows.
+
+1. You write each partition's cursor in each slice (``SLICE_WRITE`` to
+   ``CURSOR[p]``). A cursor counts 64 B lines from the job's output base.
+2. You send a ``JOB`` packet. The top splits the rows into eight contiguous
+   ranges, writes ``CONTROL`` to all slices in one cycle and ``ROWS`` to each
+   slice, and starts to fetch.
+3. Each slice appends each of its rows, in input order, to the active line of
+   the row's partition. A full line is written to
+   ``output base + 64 * CURSOR[p]`` and ``CURSOR[p]`` is incremented.
+4. After its last row, each slice drains every partial line with byte
+   strobes, so that only the rows' own bytes are written.
+5. When every slice is idle and every write has its B response, the top sends
+   a ``JOB_DONE`` response.
+
+A job starts every round robin of the fetchers, dealers and merges at its
+first slice, so two equal jobs on a memory with fixed latency take exactly the
+same cycles.
+
+Row ranges
+~~~~~~~~~~
+
+For a job of N rows, each slice takes ``chunk = 8 * ceil(N / 64)`` rows.
+Slice s takes rows ``s * chunk`` to ``min(N, (s + 1) * chunk) - 1``, which
+may be none. Each range starts on a multiple of 8 rows, so that each 64 B
+read holds eight elements of one column for one slice. You must allocate each
+column with room for ``8 * ceil(N / 8)`` elements, because the last read of a
+range can reach up to seven elements past row N - 1. Those elements are read
+and discarded.
+
+Rows, segments and lines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A column element is 64 bits, little-endian in memory. Column 0 holds the key.
+
+============ ============ ===================================================
+Row size     Columns      Bytes of the row
+============ ============ ===================================================
+16 B         0, 1         bytes 0-7 column 0, bytes 8-15 column 1
+32 B         0, 1, 2, 3   bytes 8c to 8c+7 column c
+============ ============ ===================================================
+
+A line holds four 16 B segments, segment k at bytes 16k to 16k+15. A 16 B
+row takes one segment and a 32 B row takes two (offsets 0 or 2). Rows enter a
+line in input order, so within one slice a partition's rows stay in input
+order across its lines.
+
+Radix
+~~~~~
+
+With hashing off, the radix is ``(key >> SHIFT) mod PARTITIONS``. With
+hashing on, the radix is the XOR of the key's eight bytes, taken modulo
+``PARTITIONS``. ``SHIFT`` is 6 bits, so any of the 64 key bits can start the
+radix. Key bits above bit 63 read as zero.
+
+Partition length
+~~~~~~~~~~~~~~~~
+
+After ``JOB_DONE``, the lines that slice s wrote for partition p are at
+cursors ``C0`` to ``C1 - 1``, where ``C0`` is the value that you wrote and
+``C1`` is ``CURSOR[p]`` read back. ``FILL[p]`` keeps the final offset F
+(segments used in the last line, 0 when it was full). The partition holds
+``4 * (C1 - C0) - (F == 0 ? 0 : 4 - F)`` segments in that slice. The bytes of
+a partial line past its last segment are not written. ``JOB`` clears
+``FILL``, so read it before the next job.
+
+Ports of rpu_top
+----------------
+
+All ports but ``sched_clk``'s are synchronous to ``core_clk``, except the
+command and response streams, which are synchronous to ``sched_clk``.
+
+================= ===== ======== ============================================
+Port              Dir   Width    Use
+================= ===== ======== ============================================
+core_clk          in    1        1.0667 GHz core clock
+core_rst_n        in    1        core reset, active low
+sched_clk         in    1        800 MHz scheduler clock, asynchronous
+sched_rst_n       in    1        scheduler-side reset, active low
+cmd_valid         in    1        command word valid
+cmd_ready         out   1        command word taken
+cmd_data          in    64       command word
+cmd_last          in    1        last word of a command packet
+rsp_valid         out   1        response word valid
+rsp_ready         in    1        response word taken
+rsp_data          out   64       response word
+rsp_last          out   1        last word of a response packet
+m0_axi_*          both  see below AXI4 manager for slices 0 to 3
+m1_axi_*          both  see below AXI4 manager for slices 4 to 7
+scan_en           in    1        scan shift enable
+test_mode         in    1        test mode, bypasses the reset synchronizers
+scan_in           in    16       scan chain inputs
+scan_out          out   16       scan chain outputs
+================= ===== ======== ============================================
+
+Each AXI4 port has the signals below, prefixed ``m0_axi_`` or ``m1_axi_``.
+No other AXI4 signal is driven. Every transfer is a single 64 B beat.
+
+========= ===== ===== =======================================================
+Signal    Dir   Width Value
+========= ===== ===== =======================================================
+awvalid   out   1
+awready   in    1
+awid      out   4     slice number
+awaddr    out   40    output base + 64 * cursor
+awlen     out   8     0
+awsize    out   3     6
+awburst   out   2     1 (INCR)
+wvalid    out   1
+wready    in    1
+wdata     out   512   flush beat 0 in bits 255:0, beat 1 in bits 511:256
+wstrb     out   64    flush strobes, in the same order
+wlast     out   1     1
+bvalid    in    1
+bready    out   1
+bid       in    4
+bresp     in    2     anything but OKAY sets the job's write error flag
+arvalid   out   1
+arready   in    1
+arid      out   4     slice number
+araddr    out   40    column base + 8 * row, 64 B aligned
+arlen     out   8     0
+arsize    out   3     6
+arburst   out   2     1 (INCR)
+rvalid    in    1
+rready    out   1
+rid       in    4     slice number of the read
+rdata     in    512   element k (bits 64k+63:64k) is row 8g+k of the group
+rresp     in    2     anything but OKAY sets the job's read error flag
+rlast     in    1     ignored, since every read is one beat
+========= ===== ===== =======================================================
+
+The fetcher issues reads round robin over the port's four slices. For each
+slice it reads group 0 column 0, group 0 column 1 and so on to the last
+column of the last group. ARID is the slice number, so each slice's data
+returns in order, while the fabric may reorder and bunch beats of different
+IDs. At most 16 reads are outstanding for each slice. AW and W of one line are
+presented in the same cycle and each completes on its own handshake. The
+write for a line is issued only after both of its flush beats arrived, and
+writes of one slice leave in the order that the slice sent them.
+
+Ports of rpu_slice
+------------------
+
+================= ===== ====== ==============================================
+Port              Dir   Width  Use
+================= ===== ====== ==============================================
+core_clk          in    1      core clock
+rst_n             in    1      synchronous reset, active low
+col_valid         in    1      column beat valid
+col_data          in    256    elements for rows 4h to 4h+3 of the group
+col_column        in    2      column of the beat
+col_last          in    1      0 for rows 0-3 (h = 0), 1 for rows 4-7
+col_credit        out   1      one ingress slot freed
+fl_valid          out   1      flush beat valid
+fl_data           out   256    bytes 0-31 (beat 0) or 32-63 (beat 1)
+fl_addr           out   32     the line's cursor, on both beats
+fl_strb           out   32     byte strobes of the beat
+fl_last           out   1      0 on beat 0, 1 on beat 1
+fl_credit         in    1      one merge slot freed
+cfg_valid         in    1      configuration access for this slice
+cfg_write         in    1      1 write, 0 read
+cfg_addr          in    16     register address
+cfg_wdata         in    64     write data
+rb_valid          out   1      read-back data valid
+rb_data           out   64     read-back data, zero when rb_valid is low
+busy              out   1      rows in flight or lines not yet sent
+scan_en           in    1      scan shift enable, also the clock gates' test enable
+test_mode         in    1      test mode
+scan_in           in    8      scan chain inputs
+scan_out          out   8      scan chain outputs
+================= ===== ====== ==============================================
+
+The top decodes the slice number of a configuration access and raises
+``cfg_valid`` only at the addressed slice, or at all eight for a broadcast.
+All eight slices see a broadcast in the same cycle. Only the addressed slice
+answers on ``rb_*``, so the top may OR the eight answers.
+
+Flow control between top and slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ========================= ======================================
+Link          Credits after reset       A credit returns when
+============= ========================= ======================================
+col_*         4 beats in the slice      the slice moves a beat out of ingress
+fl_*          4 beats in the merge      both AW and W of the beat's line
+                                        have completed
+============= ========================= ======================================
+
+The sender holds one credit count for each link, starts it at 4 when
+``core_rst_n`` ends and sends a beat only with a credit. A credit pulse is one
+cycle of ``col_credit`` or ``fl_credit`` high, and several freed slots return
+as pulses in consecutive cycles.
+
+Slice registers
+---------------
+
+``cfg_addr`` selects a register. Every access to an address not listed, and
+to the reserved address, reads zero and ignores writes.
+
+============ =================== ==== =======================================
+Address      Name                Acc  Content
+============ =================== ==== =======================================
+0x0000 + p   CURSOR[p]           rw   bits 31:0, line cursor of partition p
+0x0400 + p   FILL[p]             r    bits 1:0 offset, bit 2 active line,
+                                      bits 4:3 busy of lines 0 and 1
+0x0800       CONTROL             rw   bit 0 32 B rows, bit 1 hash,
+                                      bits 7:2 SHIFT
+0x0801       ROWS                rw   bits 31:0 rows for this slice;
+                                      a write starts the slice's job
+0x0802       STATUS              r    bit 0 busy, bit 1 draining,
+                                      bits 15:8 peak flush-queue depth
+0x0803       LINES               r    lines sent since ``ROWS`` was written
+0x0804       reserved            r    reads zero
+0x0805       APPEND_FIRST        r    job cycle of the first append
+0x0806       APPEND_LAST         r    job cycle of the last append
+0x0807       WINDOW_START        rw   first job cycle of the count window
+0x0808       WINDOW_END          rw   last job cycle of the count window
+0x0809       WINDOW_APPENDS      r    rows appended inside the window
+============ =================== ==== =======================================
+
+The job cycle counter is 32 bits, restarts at zero in the cycle that a
+``CONTROL`` write is taken and then counts every cycle. Because a broadcast
+reaches every slice in the same cycle, all slices share one time base.
+``WINDOW_APPENDS`` counts appends in cycles c with ``WINDOW_START <= c <=
+WINDOW_END``, and a ``CONTROL`` write clears it. ``CONTROL`` and ``ROWS``
+writes while the slice is busy are ignored. A ``ROWS`` write clears the
+fill-state table, ``LINES``, the peak depth and the append stamps. A job of
+zero rows ends at once.
+
+A read is answered on ``rb_valid`` in 2 to 8 cycles after ``cfg_valid``.
+Cursor reads wait while a flush updates a cursor. At most one read is
+outstanding at a slice, and the top never sends another access to that slice
+before the answer.
+
+Command packets
+---------------
+
+Every packet is a header word followed by its payload words, and its last
+word carries ``cmd_last``. Bits 63:56 of the header hold the opcode.
+
+========= ====== ===== ======================================================
+Packet    Opcode Words Header fields
+========= ====== ===== ======================================================
+JOB       0x01   6     55:48 tag, 47 32 B rows, 46 hash, 45:40 SHIFT,
+                       31:0 row count
+SLICE_WR  0x02   2     50:48 slice, 47 broadcast, 15:0 address
+SLICE_RD  0x03   1     50:48 slice, 15:0 address
+STATUS    0x04   1     none
+========= ====== ===== ======================================================
+
+The payload of JOB is the four column bases (words 1 to 4, bits 39:0) and the
+output base (word 5, bits 39:0). Bases must be 64 B aligned, and their low
+six bits are ignored. For 16 B rows, words 3 and 4 are sent and ignored. The
+payload of SLICE_WR is the write data. Header bits not named are ignored.
+
+Response packets
+----------------
+
+========= ====== ===== ======================================================
+Packet    Opcode Words Content
+========= ====== ===== ======================================================
+JOB_DONE  0x81   2     header 55:48 tag, 41 write error, 40 read error,
+                       31:0 row count; word 1 31:0 lines written
+RD_DATA   0x83   2     header 50:48 slice, 15:0 address; word 1 the data
+STATUS    0x84   2     header 55:48 tag of the last job; word 1 bit 0 job
+                       running, bits 15:8 busy of slices 0 to 7
+ERROR     0x8f   1     header 55:48 error code, 15:0 bits 63:48 of the
+                       offending header
+========= ====== ===== ======================================================
+
+============ ================================================================
+Error code   Cause
+============ ================================================================
+1            unknown opcode; the packet is dropped through ``cmd_last``
+2            JOB while a job is running; the packet is dropped
+3            wrong length: ``cmd_last`` came early or was missing on the
+             packet's last word; the words are dropped through ``cmd_last``
+4            a response packet was cut by a reset (see Resets)
+============ ================================================================
+
+Responses leave in the order in which their causes completed in the core
+domain. Reads are answered in command order.
+
+Resets
+------
+
+``core_rst_n`` and ``sched_rst_n`` are active low and may assert and deassert
+at any time, in any order. Each is synchronized into both domains by two
+flip-flops. In ``test_mode`` the synchronizers are bypassed.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must stay low for at least 16 cycles of ``core_clk`` and 16 cycles
+of ``sched_clk`` (20 ns). That covers the two-stage synchronizer into the other
+domain, the register stage that carries the reset to the slices, and the
+longest pipeline that must clear (ingress, transpose, F1, F2, the flush
+queue and egress all clear in one cycle of synchronous reset).
+
+While a reset is low
+~~~~~~~~~~~~~~~~~~~~
+
+=========================================== =================================
+Output                                      Falls
+=========================================== =================================
+``cmd_ready``, ``rsp_valid``                in the cycle ``sched_rst_n`` is
+                                            low (combinational gate), and
+                                            within 3 ``sched_clk`` cycles of
+                                            ``core_rst_n`` falling
+``m*_axi_arvalid``, ``awvalid``, ``wvalid``, in the cycle ``core_rst_n`` is
+``rready``, ``bready``                      low (combinational gate)
+=========================================== =================================
+
+``cmd_ready`` and ``rsp_valid`` stay low until both domains are out of
+reset, which the ``sched_clk`` side sees within 3 cycles after the later
+reset ends. The AXI outputs rise again no earlier than the second
+``core_clk`` cycle after ``core_rst_n`` ends.
+
+Outcome of each reset
+~~~~~~~~~~~~~~~~~~~~~
+
+=================== ==========================================================
+Reset               Outcome
+=================== ==========================================================
+core alone          The core domain restarts: the running job is abandoned
+                    without a response, every slice is reset, all credits
+                    return to 4, and the AXI fabric is reset with it, so
+                    no outstanding transfer completes. Both FIFOs, the
+                    command decoder and the response packer are cleared.
+                    The ``sched_clk`` side keeps its packet state: a command
+                    packet that was open is dropped through ``cmd_last``
+                    after the stream reopens, and a response packet that was
+                    cut is closed with ERROR code 4 and ``rsp_last`` before
+                    any other response. Cursor memories keep their contents,
+                    and their values after a job was abandoned are
+                    undefined, so you must write them again.
+sched alone         Both FIFOs, the command decoder and the response packer
+                    are cleared, and the packet state of the ``sched_clk``
+                    side is cleared. A running job goes on. Its JOB_DONE is
+                    sent if the job ends after the stream reopens, and is
+                    lost otherwise (read STATUS).
+both                Everything above. The first word after the later reset
+                    ends starts a new packet in both directions.
+=================== ==========================================================
+
+Where requests meet
+-------------------
+
+Every case in which two requests meet on one address or resource has the
+outcome below.
+
+========================================== ==================================
+Case                                       Outcome
+========================================== ==================================
+Two rows to one partition back to back     The second row takes the first's
+                                           new offset through the F2 bypass
+                                           and is appended in the next
+                                           cycle, with no lost cycle.
+An append and a flush read on one bank     The append wins. The flush reads
+                                           that segment in a later cycle in
+                                           which the bank is free, and reads
+                                           every other free segment of its
+                                           line meanwhile.
+The flush's busy clear and an append on    Both take effect: each busy bit
+one table entry                            has its own write enable. A clear
+                                           in cycle n is applied to the
+                                           table, to the state being
+                                           captured into F2 and to the row
+                                           held in F2, so a row waiting on
+                                           that line goes on in cycle n+1.
+A cursor read or write while a flush       The flush's read, increment and
+updates that cursor                        write are atomic. The access
+                                           waits for them and sees the value
+                                           before or after a flush, never a
+                                           mixed one. Which flush it sees is
+                                           free.
+A configuration write during a job         ``CONTROL`` and ``ROWS`` are
+                                           ignored while the slice is busy.
+                                           ``CURSOR`` writes and window
+                                           registers take effect at once.
+A command during either reset              ``cmd_ready`` is low, so no word
+                                           is taken.
+A JOB while a job runs                     ERROR code 2, the job runs on.
+The drain of partial lines                 After its last row, the slice
+                                           walks partitions 0 to
+                                           ``PARTITIONS - 1`` and queues
+                                           each line with a nonzero offset.
+                                           It is sent with strobes on its
+                                           written segments only and
+                                           increments the cursor.
+AXI responses during and after a core      RREADY and BREADY are low while
+reset                                      ``core_rst_n`` is low. The fabric
+                                           drops its outstanding transfers,
+                                           so no response belongs to a
+                                           transfer from before the reset.
+Flush-queue full (WREADY held low)         F2 stalls every row while the
+                                           registered queue count is 29 or
+                                           more, so no full line is lost.
+A slice without column credit              Its beat waits at the head of the
+                                           skid buffer, and RREADY falls
+                                           when the buffer cannot take
+                                           another beat, for lack of credit
+                                           or because the slice's link is
+                                           busy. The other slices of the
+                                           port wait behind it.
+========================================== ==================================
+
+Latency
+-------
+
+A line that completes while no other flush or append is pending shows
+``fl_valid`` within 8 cycles of its last append. Appends that keep taking the
+line's banks delay it, because appends win every bank conflict. A configuration write reaches the slices 2 cycles
+after the decoder takes it.

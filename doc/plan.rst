@@ -1,0 +1,285 @@
+Jollytail-RPU plan
+==================
+
+Jollytail-RPU is the radix partitioner and row packer of a query offload
+chip. It is built in ASAP7 at 1.0667 GHz (``core_clk``, 0.9375 ns) as two
+levels. ``rpu_slice`` is a hardened partition that holds one slice of the
+datapath and its nine SRAM macros. ``rpu_top`` places eight slices
+(``u_slice_0`` to ``u_slice_7``) around a spine that holds the fetcher, the
+dealer, the merge, the command path and the pipeline stages of every link.
+The ports, registers and packet formats are in the Jollytail-RPU interface
+document.
+
+Data flow
+---------
+
+A job names up to four 64-bit columns, key first. The fetcher reads 64 B of
+one column for one slice in each read, round robin over the four slices of its
+port. Port ``m0_axi`` serves slices 0 to 3 (north row) and ``m1_axi`` serves
+slices 4 to 7 (south row). The dealer splits each R beat into two 256-bit
+column beats for the slice that RID names. Each slice transposes the beats
+into rows, takes the radix, and appends each row to its partition's line. A
+full line leaves the slice as two 256-bit flush beats, and the merge packs
+them into one 512-bit W beat.
+
+Both ports are exactly bound at 128 B per cycle. With 16 B rows each slice
+needs 16 B per cycle of column data, so each port carries one R beat per
+cycle for its four slices, and each slice sends one line every four cycles,
+so each port also carries one W beat per cycle. The design must not lose a
+cycle in steady state, so every stage below sustains one row per cycle, and
+the queues absorb only short disturbances.
+
+Slice pipeline
+--------------
+
+============ ============== ==================================================
+Stage        Unit           Work
+============ ============== ==================================================
+I            ingress        Four-entry beat buffer. Returns a ``col_credit``
+                            pulse for each beat that moves to the transpose.
+T            transpose      Two halves of 8 rows x 4 columns x 64 bits
+                            (4,096 flip-flops). Beats write columns, rows are
+                            read out. Each half has its own clock gate, and
+                            a half is read while the other fills.
+H            radix          Shift or XOR fold of the key. Registered.
+F1           fill state     Reads the table entry of partition p.
+F2           fill state     Bypasses, adds 1 or 2 segments, detects a full
+                            line, writes the table, pushes (p, line) on full,
+                            or stalls.
+W            row steering   Bank write registers beside each macro.
+Q            flush arbiter  Head of the 32-entry pending-flush queue.
+R1, R2       flush read     Reads each segment whose bank the append leaves
+                            free, into a 64 B line register. Reads the cursor,
+                            writes the cursor + 1.
+O            egress         Two flush beats on ``fl_*`` under credit.
+============ ============== ==================================================
+
+Fill-state table
+~~~~~~~~~~~~~~~~
+
+The table holds, for each partition, the active line (1 bit), the fill offset
+of the active line (2 bits, in segments) and a busy bit for each of the two
+lines. It is built from flip-flops, because F1 must read any entry in one
+cycle and F2 must write one entry and clear another in the same cycle.
+
+F1 reads the entry of partition p. F2 then works on a copy that it corrects
+from three sources, in this order:
+
+1. The entry that the last row leaving F2 wrote, if that row was for the same
+   partition. It replaces the copy, because the table read in F1 may predate
+   that write.
+2. Every busy clear of the flush, in the cycle that it occurs. A clear is
+   applied to the table, to the copy being captured from F1, to the copy held
+   in F2 and to the last-row entry, so that no stale busy bit survives a
+   cycle.
+3. Nothing else writes the table during a job.
+
+F2 adds 1 segment (16 B rows) or 2 (32 B rows). When the offset wraps to 0,
+the line is full: F2 sets its busy bit, pushes (p, line) to the pending-flush
+queue, and makes the other line active. A row stalls in F2 while the busy bit
+of its active line is set, or while the registered queue count is 29 or more.
+A stalled row is evaluated again in every cycle with the corrected copy. The
+queue threshold leaves room for the row in F2 and the push of the cycle
+before, so the 32-entry queue never overflows.
+
+The fill offset update for back-to-back rows to one partition completes in
+one cycle: lookup in F1, then bypass, add and full detect in F2.
+
+Bank map
+~~~~~~~~
+
+At 256 partitions, bank b at address p holds segment (b mod 4) of line (b / 4)
+of partition p. At 128 partitions there are four banks, and bank b at address
+(line x 128 + p) holds segment b. A 16 B row writes one bank and a 32 B row
+writes two, so an append never takes more than two banks in a cycle.
+
+Flush path
+~~~~~~~~~~
+
+The flush arbiter takes the head of the queue. In every cycle, R1 reads each
+segment of the head line whose bank the append of that cycle does not use,
+and R2 captures the read data (218 ps after the clock) into a 64 B line
+register. Appends win every bank conflict. When all segments of the line are
+captured, the busy bit of the line is cleared and the line moves to the
+egress register, which sends it as two beats. The cursor macro is read once
+per line and written with the cursor + 1. A configuration access to the
+cursor macro takes a cycle in which no flush read-modify-write is open.
+
+A line that completes with the flush path idle reaches ``fl_valid`` in five
+cycles: queue write, arbiter, R1, R2 and egress. The plan allows 8.
+
+Drain
+~~~~~
+
+After the slice has appended its last row, it walks all partitions and
+queues each active line with a nonzero offset, marked partial with its
+segment count. The flush reads only those segments and sends byte strobes for
+them. The walk reads one table entry per cycle through F1, so the drain takes
+``PARTITIONS`` cycles plus the flushes.
+
+Top
+---
+
+================ =============================================================
+Unit             Work
+================ =============================================================
+reset            Two synchronizers for each reset, one in each domain.
+command FIFO     Eight words of 65 bits, Gray pointers, ``sched_clk`` to
+                 ``core_clk``.
+response FIFO    Eight words of 65 bits, ``core_clk`` to ``sched_clk``.
+packet state     ``sched_clk`` flags for open command and response packets.
+decoder          Checks length and opcode, runs configuration accesses and
+                 starts jobs.
+job control      Row ranges, ``CONTROL`` and ``ROWS`` writes, completion.
+fetcher          One per port. AR requests round robin over four slices.
+dealer           One per port. Two-entry R skid buffer, registered RREADY,
+                 one 64 B staging register and a credit count per slice.
+merge            One per port. Two line buffers per slice, round robin over
+                 complete lines, AW and W.
+spine stages     One register stage on each slice's column and flush links,
+                 configuration, read-back and ``busy``, beside the slice.
+================ =============================================================
+
+Skid buffer and RREADY
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every R beat is captured in a two-entry skid buffer. RREADY comes from a
+register that is high only while the buffer holds at most one beat after the
+current cycle's moves, so a beat taken with RREADY high always has room. The
+head beat moves to its slice's staging register when that register is free or
+frees in this cycle and the slice has two credits. So RREADY falls whenever
+the head cannot move on, for lack of credit or because the slice's link is
+still busy with the previous beat. No path runs from an AXI input to an AXI
+output in one cycle.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice utilization target is 46%, counted as standard-cell and macro area
+over core area on the routed slice. The outline follows from the macro area
+and the cell estimate.
+
+====================================== ==========
+Item                                   Area (um2)
+====================================== ==========
+eight ``fakeram_256x128`` (16.72 x 84)     11,236
+one ``fakeram7_256x32`` (8.36 x 42)           351
+cells after scan, tree and repair           5,100
+total                                      16,687
+core at 46%                                36,280
+====================================== ==========
+
+At 1.6:1 the core is about 241 x 151 um. The macros take 84 um of the height
+against the north edge, which leaves a logic band of about 67 um along the
+whole width. In each pair of data macros the left one is mirrored (MY), so both
+pin edges face a shared 18 um channel that holds the pair's bank write
+registers and read capture. Four pairs take 4 x (2 x 16.72 + 18) = 206 um,
+and the cursor macro and its channel fill the east end. Ingress and transpose
+sit on the west half of the band behind the ``col_*`` pins, the fill-state
+table in the middle, and the flush arbiter and egress on the east half behind
+the ``fl_*`` pins. Every port is on the south edge on M5. The slice routes on
+M1 to M6.
+
+Top
+~~~
+
+The top is about 1,070 x 505 um. From west to east it holds the 60 um west
+strip, then four columns of slices 241 um wide with three 12 um channels
+between them (60 + 4 x 241 + 3 x 12 = 1,060 um, and the rest is edge
+clearance). From north to south it holds the north row (R0), the 200 um spine
+and the south row (MX), so 2 x 151 + 200 = 502 um.
+
+The spine height follows from the wires that cross its west end.
+
+=============================================== ========
+Signals                                         Count
+=============================================== ========
+eight slices, column and flush links, credits,     4,680
+busy (585 each)
+configuration broadcast and eight selects             89
+read-back, ORed along each row (2 x 65)              130
+scan (16 in, 16 out)                                  32
+total                                              4,931
+=============================================== ========
+
+M4 and M6 give about 25 usable tracks per um after the grid and the router's
+derating, so the spine needs about 197 um, and 200 um is planned. The global
+route overflow of the top judges it.
+
+Clocks
+------
+
+``core_clk`` enters at the north edge in the channel between columns 1 and 2.
+The top's tree runs a trunk down that channel to the spine centre, then an
+H-tree to the four column centres and north and south to each slice's clock
+pin in the middle of its port edge. The farthest slice pin is then about 730
+um from the clock pin.
+
+================================ ========
+Budget at SS                     ps
+================================ ========
+top tree, pin to slice pin       260
+slice tree, pin to registers     230
+margin                           105
+insertion cap                    595
+================================ ========
+
+Skew across the registers and macros of both levels must stay within 100 ps,
+so the slice's own skew is held to 40 ps. The macros need 50 ps of hold at
+every corner, which is met by hold buffers on their inputs or by clocking the
+macros slightly ahead of their input registers, within the skew cap.
+
+``sched_clk`` serves only the north-west corner of the west strip, which holds
+the write side of the command FIFO, the read side of the response FIFO and the
+packet state.
+
+Slice port budgets
+------------------
+
+Every slice port meets a spine register beside the slice. A path from a spine
+register to a slice pin takes the register's clock-to-output (about 55 ps at
+SS), at most about 150 um of repeated M4 wire (40 to 80 ps) and a buffer, so
+it arrives by about 170 ps. The slice therefore budgets 300 ps for the outside
+part of every input and output path, which leaves the slice 0.9375 - 0.300 -
+0.030 ns of uncertainty, or about 600 ps, from pin to register and from
+register to pin. Every slice input is registered in its first stage, and
+every output comes from a register, so only the wire inside the slice uses
+that time.
+
+Power
+-----
+
+The 3% static drop is shared as 1.0% in the slice and 2.0% at the top,
+because the drops add. The slice's grid has rails on M1 and M2, straps on M5
+and M6 and a macro grid over the fakeram supply pins, and its supply pins are
+its M6 straps. The top adds M7 straps over the whole die, joined to the slices'
+M6 pins, and M8 and M9 straps. The top's drop is analysed from feed points on
+the M9 straps under each bump pad, with each rail's bumps 50 um apart. Each
+``fakeram_256x128`` counts 4 mW and each ``fakeram7_256x32`` 1 mW.
+
+Test
+----
+
+Scan is full. Flip-flops are mapped to ``DFFHQN`` cells and swapped for
+``SDFH`` scan flip-flops after the floorplan, and the chains are stitched by
+location after global placement. The chains invert, because the scan flip-flop
+has only QN. The slice has eight chains. The top has sixteen: chains 0 to 7
+each thread one slice's eight chains in series together with top registers,
+chains 8 to 14 hold the remaining ``core_clk`` registers of the top, and chain
+15 holds the ``sched_clk`` registers alone, so that no chain changes clock
+domain. No chain ends on a synchronizer's first stage. Every register is reset
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. In
+``test_mode`` the reset synchronizers pass the reset pins straight through.
+
+Late changes
+------------
+
+Two functional changes will follow freeze: a priority hysteresis in the flush
+arbiter (flushes first from 24 queue entries until the queue falls to 16) and
+a 16-bit saturating count of bank-conflict stall cycles per slice. The base
+layout therefore carries spare gates and flip-flops beside the flush arbiter
+and the read-back multiplexer, and the slice's read-back address 0x0804 is
+reserved and reads as zero.
