@@ -212,8 +212,8 @@ Flow control between top and slice
 Link          Credits after reset       A credit returns when
 ============= ========================= ======================================
 col_*         4 beats in the slice      the slice moves a beat out of ingress
-fl_*          4 beats in the merge      both AW and W of the beat's line
-                                        have completed
+fl_*          4 beats in the merge      the beat's line moves from its line
+                                        buffer to the AXI output register
 ============= ========================= ======================================
 
 The sender holds one credit count for each link, starts it at 4 when
@@ -255,7 +255,7 @@ reaches every slice in the same cycle, all slices share one time base.
 WINDOW_END``, and a ``CONTROL`` write clears it. ``CONTROL`` and ``ROWS``
 writes while the slice is busy are ignored. A ``ROWS`` write clears the
 fill-state table, ``LINES``, the peak depth and the append stamps. A job of
-zero rows ends at once.
+zero rows leaves the slice idle again within 8 cycles.
 
 A read is answered on ``rb_valid`` in 2 to 8 cycles after ``cfg_valid``.
 Cursor reads wait while a flush updates a cursor. At most one read is

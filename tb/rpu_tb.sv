@@ -1,0 +1,1837 @@
+// Jollytail-RPU top-level testbench
+
+module rpu_tb;
+  import rpu_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real SCHED_PERIOD = 1.25;
+  localparam int  REOPEN_LIMIT = 6;
+  localparam real EDGE_MARGIN = 0.03;
+
+  // Clocks and resets
+  real    core_period = 0.9375;
+  real    sched_phase = 0.0;
+  real    core_last_edge = -1.0;
+  real    core_next_edge = 0.0;
+  real    sched_last_edge = -1.0;
+  real    sched_next_edge = 0.0;
+  logic   core_clk = 1'b0;
+  logic   sched_clk = 1'b0;
+  logic   core_rst_n = 1'b0;
+  logic   sched_rst_n = 1'b0;
+  bit     core_reset_pin = 1'b0;
+  bit     sched_reset_pin = 1'b0;
+  // Drive the pins from module processes, because Verilator does not always wake the design's
+  // combinational logic for a variable written only from a class task
+  initial begin
+    forever begin
+      @(core_reset_pin);
+      core_rst_n = core_reset_pin;
+    end
+  end
+  initial begin
+    forever begin
+      @(sched_reset_pin);
+      sched_rst_n = sched_reset_pin;
+    end
+  end
+
+
+  // Clocks start once the run has read its period and phase
+  bit     clocks_enabled = 1'b0;
+
+  initial begin
+    longint unsigned index;
+    index = 0;
+    wait (clocks_enabled);
+    forever begin
+      index++;
+      core_next_edge = index * core_period / 2.0;
+      #(core_next_edge - $realtime);
+      core_last_edge = $realtime;
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    longint unsigned index;
+    index = 0;
+    wait (clocks_enabled);
+    forever begin
+      sched_next_edge = sched_phase + index * SCHED_PERIOD / 2.0;
+      index++;
+      #(sched_next_edge - $realtime);
+      sched_last_edge = $realtime;
+      sched_clk = ~sched_clk;
+    end
+  end
+
+  // Command and response streams
+  logic        cmd_valid;
+  logic        cmd_ready;
+  logic [63:0] cmd_data;
+  logic        cmd_last;
+  logic        rsp_valid;
+  logic        rsp_ready;
+  logic [63:0] rsp_data;
+  logic        rsp_last;
+
+  // Manager port 0
+  logic         m0_axi_awvalid;
+  logic         m0_axi_awready;
+  logic [3:0]   m0_axi_awid;
+  logic [39:0]  m0_axi_awaddr;
+  logic [7:0]   m0_axi_awlen;
+  logic [2:0]   m0_axi_awsize;
+  logic [1:0]   m0_axi_awburst;
+  logic         m0_axi_wvalid;
+  logic         m0_axi_wready;
+  logic [511:0] m0_axi_wdata;
+  logic [63:0]  m0_axi_wstrb;
+  logic         m0_axi_wlast;
+  logic         m0_axi_bvalid;
+  logic         m0_axi_bready;
+  logic [3:0]   m0_axi_bid;
+  logic [1:0]   m0_axi_bresp;
+  logic         m0_axi_arvalid;
+  logic         m0_axi_arready;
+  logic [3:0]   m0_axi_arid;
+  logic [39:0]  m0_axi_araddr;
+  logic [7:0]   m0_axi_arlen;
+  logic [2:0]   m0_axi_arsize;
+  logic [1:0]   m0_axi_arburst;
+  logic         m0_axi_rvalid;
+  logic         m0_axi_rready;
+  logic [3:0]   m0_axi_rid;
+  logic [511:0] m0_axi_rdata;
+  logic [1:0]   m0_axi_rresp;
+  logic         m0_axi_rlast;
+
+  // Manager port 1
+  logic         m1_axi_awvalid;
+  logic         m1_axi_awready;
+  logic [3:0]   m1_axi_awid;
+  logic [39:0]  m1_axi_awaddr;
+  logic [7:0]   m1_axi_awlen;
+  logic [2:0]   m1_axi_awsize;
+  logic [1:0]   m1_axi_awburst;
+  logic         m1_axi_wvalid;
+  logic         m1_axi_wready;
+  logic [511:0] m1_axi_wdata;
+  logic [63:0]  m1_axi_wstrb;
+  logic         m1_axi_wlast;
+  logic         m1_axi_bvalid;
+  logic         m1_axi_bready;
+  logic [3:0]   m1_axi_bid;
+  logic [1:0]   m1_axi_bresp;
+  logic         m1_axi_arvalid;
+  logic         m1_axi_arready;
+  logic [3:0]   m1_axi_arid;
+  logic [39:0]  m1_axi_araddr;
+  logic [7:0]   m1_axi_arlen;
+  logic [2:0]   m1_axi_arsize;
+  logic [1:0]   m1_axi_arburst;
+  logic         m1_axi_rvalid;
+  logic         m1_axi_rready;
+  logic [3:0]   m1_axi_rid;
+  logic [511:0] m1_axi_rdata;
+  logic [1:0]   m1_axi_rresp;
+  logic         m1_axi_rlast;
+
+  // Scan, held in functional mode
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  rpu_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .sched_clk      (sched_clk),
+    .sched_rst_n    (sched_rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .cmd_last       (cmd_last),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .rsp_last       (rsp_last),
+    .m0_axi_awvalid (m0_axi_awvalid),
+    .m0_axi_awready (m0_axi_awready),
+    .m0_axi_awid    (m0_axi_awid),
+    .m0_axi_awaddr  (m0_axi_awaddr),
+    .m0_axi_awlen   (m0_axi_awlen),
+    .m0_axi_awsize  (m0_axi_awsize),
+    .m0_axi_awburst (m0_axi_awburst),
+    .m0_axi_wvalid  (m0_axi_wvalid),
+    .m0_axi_wready  (m0_axi_wready),
+    .m0_axi_wdata   (m0_axi_wdata),
+    .m0_axi_wstrb   (m0_axi_wstrb),
+    .m0_axi_wlast   (m0_axi_wlast),
+    .m0_axi_bvalid  (m0_axi_bvalid),
+    .m0_axi_bready  (m0_axi_bready),
+    .m0_axi_bid     (m0_axi_bid),
+    .m0_axi_bresp   (m0_axi_bresp),
+    .m0_axi_arvalid (m0_axi_arvalid),
+    .m0_axi_arready (m0_axi_arready),
+    .m0_axi_arid    (m0_axi_arid),
+    .m0_axi_araddr  (m0_axi_araddr),
+    .m0_axi_arlen   (m0_axi_arlen),
+    .m0_axi_arsize  (m0_axi_arsize),
+    .m0_axi_arburst (m0_axi_arburst),
+    .m0_axi_rvalid  (m0_axi_rvalid),
+    .m0_axi_rready  (m0_axi_rready),
+    .m0_axi_rid     (m0_axi_rid),
+    .m0_axi_rdata   (m0_axi_rdata),
+    .m0_axi_rresp   (m0_axi_rresp),
+    .m0_axi_rlast   (m0_axi_rlast),
+    .m1_axi_awvalid (m1_axi_awvalid),
+    .m1_axi_awready (m1_axi_awready),
+    .m1_axi_awid    (m1_axi_awid),
+    .m1_axi_awaddr  (m1_axi_awaddr),
+    .m1_axi_awlen   (m1_axi_awlen),
+    .m1_axi_awsize  (m1_axi_awsize),
+    .m1_axi_awburst (m1_axi_awburst),
+    .m1_axi_wvalid  (m1_axi_wvalid),
+    .m1_axi_wready  (m1_axi_wready),
+    .m1_axi_wdata   (m1_axi_wdata),
+    .m1_axi_wstrb   (m1_axi_wstrb),
+    .m1_axi_wlast   (m1_axi_wlast),
+    .m1_axi_bvalid  (m1_axi_bvalid),
+    .m1_axi_bready  (m1_axi_bready),
+    .m1_axi_bid     (m1_axi_bid),
+    .m1_axi_bresp   (m1_axi_bresp),
+    .m1_axi_arvalid (m1_axi_arvalid),
+    .m1_axi_arready (m1_axi_arready),
+    .m1_axi_arid    (m1_axi_arid),
+    .m1_axi_araddr  (m1_axi_araddr),
+    .m1_axi_arlen   (m1_axi_arlen),
+    .m1_axi_arsize  (m1_axi_arsize),
+    .m1_axi_arburst (m1_axi_arburst),
+    .m1_axi_rvalid  (m1_axi_rvalid),
+    .m1_axi_rready  (m1_axi_rready),
+    .m1_axi_rid     (m1_axi_rid),
+    .m1_axi_rdata   (m1_axi_rdata),
+    .m1_axi_rresp   (m1_axi_rresp),
+    .m1_axi_rlast   (m1_axi_rlast),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  rpu_axi_mem #(.PORT(0)) u_mem0 (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .awvalid (m0_axi_awvalid),
+    .awready (m0_axi_awready),
+    .awid    (m0_axi_awid),
+    .awaddr  (m0_axi_awaddr),
+    .awlen   (m0_axi_awlen),
+    .awsize  (m0_axi_awsize),
+    .awburst (m0_axi_awburst),
+    .wvalid  (m0_axi_wvalid),
+    .wready  (m0_axi_wready),
+    .wdata   (m0_axi_wdata),
+    .wstrb   (m0_axi_wstrb),
+    .wlast   (m0_axi_wlast),
+    .bvalid  (m0_axi_bvalid),
+    .bready  (m0_axi_bready),
+    .bid     (m0_axi_bid),
+    .bresp   (m0_axi_bresp),
+    .arvalid (m0_axi_arvalid),
+    .arready (m0_axi_arready),
+    .arid    (m0_axi_arid),
+    .araddr  (m0_axi_araddr),
+    .arlen   (m0_axi_arlen),
+    .arsize  (m0_axi_arsize),
+    .arburst (m0_axi_arburst),
+    .rvalid  (m0_axi_rvalid),
+    .rready  (m0_axi_rready),
+    .rid     (m0_axi_rid),
+    .rdata   (m0_axi_rdata),
+    .rresp   (m0_axi_rresp),
+    .rlast   (m0_axi_rlast)
+  );
+
+  rpu_axi_mem #(.PORT(1)) u_mem1 (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .awvalid (m1_axi_awvalid),
+    .awready (m1_axi_awready),
+    .awid    (m1_axi_awid),
+    .awaddr  (m1_axi_awaddr),
+    .awlen   (m1_axi_awlen),
+    .awsize  (m1_axi_awsize),
+    .awburst (m1_axi_awburst),
+    .wvalid  (m1_axi_wvalid),
+    .wready  (m1_axi_wready),
+    .wdata   (m1_axi_wdata),
+    .wstrb   (m1_axi_wstrb),
+    .wlast   (m1_axi_wlast),
+    .bvalid  (m1_axi_bvalid),
+    .bready  (m1_axi_bready),
+    .bid     (m1_axi_bid),
+    .bresp   (m1_axi_bresp),
+    .arvalid (m1_axi_arvalid),
+    .arready (m1_axi_arready),
+    .arid    (m1_axi_arid),
+    .araddr  (m1_axi_araddr),
+    .arlen   (m1_axi_arlen),
+    .arsize  (m1_axi_arsize),
+    .arburst (m1_axi_arburst),
+    .rvalid  (m1_axi_rvalid),
+    .rready  (m1_axi_rready),
+    .rid     (m1_axi_rid),
+    .rdata   (m1_axi_rdata),
+    .rresp   (m1_axi_rresp),
+    .rlast   (m1_axi_rlast)
+  );
+
+  rpu_cmd_driver u_cmd (
+    .clk   (sched_clk),
+    .valid (cmd_valid),
+    .ready (cmd_ready),
+    .data  (cmd_data),
+    .last  (cmd_last)
+  );
+
+  rpu_rsp_monitor u_rsp (
+    .clk         (sched_clk),
+    .sched_rst_n (sched_rst_n),
+    .core_rst_n  (core_rst_n),
+    .valid       (rsp_valid),
+    .ready       (rsp_ready),
+    .data        (rsp_data),
+    .last        (rsp_last)
+  );
+
+  rpu_reset_check u_reset_check (
+    .core_clk    (core_clk),
+    .sched_clk   (sched_clk),
+    .core_rst_n  (core_rst_n),
+    .sched_rst_n (sched_rst_n),
+    .m0_arvalid  (m0_axi_arvalid),
+    .m0_awvalid  (m0_axi_awvalid),
+    .m0_wvalid   (m0_axi_wvalid),
+    .m0_rready   (m0_axi_rready),
+    .m0_bready   (m0_axi_bready),
+    .m1_arvalid  (m1_axi_arvalid),
+    .m1_awvalid  (m1_axi_awvalid),
+    .m1_wvalid   (m1_axi_wvalid),
+    .m1_rready   (m1_axi_rready),
+    .m1_bready   (m1_axi_bready),
+    .cmd_ready   (cmd_ready),
+    .rsp_valid   (rsp_valid)
+  );
+
+  // Tests and the tasks they share
+  class rpu_bench;
+
+    // Bench state
+    rpu_ref_model  model;
+    rpu_line_store store;
+    string         test_name = "workload";
+    int unsigned   seed = 1;
+    int            partitions = MAX_PARTITIONS;
+    bit [7:0]      next_tag = 8'h11;
+    bit            junk_fields = 0;
+    bit            job_running = 0;
+    bit            core_reset_seen = 0;
+    realtime       reopen_time = 0;
+    int unsigned   resets_done = 0;
+    int unsigned   jobs_checked = 0;
+    int unsigned   registers_checked = 0;
+
+    // Outstanding replies
+    rpu_packet     read_expects [$];
+    rpu_packet     error_expects [$];
+    rpu_packet     done_expect;
+    rpu_packet     cut_candidates [$];
+    int unsigned   replies_matched = 0;
+
+    function automatic void note(string message);
+      $display("[%0.1f ns] %s: %s", $realtime, test_name, message);
+    endfunction
+
+    function automatic word_t random_word();
+      return {$urandom, $urandom};
+    endfunction
+
+    function automatic string show(words_t words);
+      string text = "";
+      foreach (words[i])
+        text = {text, $sformatf(" %016x", words[i])};
+      return text;
+    endfunction
+
+    // Timing
+
+    // Step off every clock edge, so that a reset pin never changes together with a clock
+    task automatic quiet_point();
+      while (core_next_edge - $realtime < EDGE_MARGIN || $realtime - core_last_edge < EDGE_MARGIN ||
+             sched_next_edge - $realtime < EDGE_MARGIN || $realtime - sched_last_edge < EDGE_MARGIN)
+        #10ps;
+    endtask
+
+    task automatic core_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic sched_cycles(int count);
+      repeat (count) @(posedge sched_clk);
+    endtask
+
+    // Replies
+
+    function automatic void take_reply(ref rpu_packet expects [$], input words_t body);
+      while (expects.size() > 0) begin
+        rpu_packet head = expects[0];
+        if (head.agrees(body, 0)) begin
+          head.seen = body;
+          head.done = 1;
+          void'(expects.pop_front());
+          replies_matched++;
+          return;
+        end
+        if (!head.maybe)
+          fail($sformatf("reply%s does not match the expected %s", show(body), head.describe()));
+        head.lost = 1;
+        head.done = 1;
+        void'(expects.pop_front());
+      end
+      fail($sformatf("reply%s arrived with nothing outstanding", show(body)));
+    endfunction
+
+    function automatic void match_reply(rpu_packet seen);
+      words_t body = seen.seen;
+      bit [7:0] opcode;
+
+      // A packet that a core reset cut belongs to a command from before the reset
+      if (seen.cut) begin
+        void'(body.pop_back());
+        foreach (cut_candidates[i])
+          if (cut_candidates[i].agrees(body, 1)) begin
+            note($sformatf("%s was cut by the reset and closed with ERROR 4", cut_candidates[i].name));
+            cut_candidates[i].cut = 1;
+            cut_candidates[i].done = 1;
+            cut_candidates.delete(i);
+            return;
+          end
+        fail($sformatf("cut reply%s matches nothing outstanding at the reset", show(body)));
+      end
+
+      opcode = body[0][63:56];
+      if (opcode == OP_JOB_DONE) begin
+        if (done_expect == null)
+          fail($sformatf("JOB_DONE%s with no job to complete", show(body)));
+        if (!done_expect.agrees(body, 0))
+          fail($sformatf("JOB_DONE%s does not match the expected %s", show(body), done_expect.describe()));
+        done_expect.seen = body;
+        done_expect.done = 1;
+        done_expect = null;
+        replies_matched++;
+      end else if (opcode == OP_ERROR) begin
+        take_reply(error_expects, body);
+      end else begin
+        take_reply(read_expects, body);
+      end
+    endfunction
+
+    task automatic run_matcher();
+      forever begin
+        @(negedge sched_clk);
+        while (u_rsp.packets.size() > 0)
+          match_reply(u_rsp.packets.pop_front());
+      end
+    endtask
+
+    function automatic int outstanding();
+      int count = 0;
+      foreach (read_expects[i])
+        if (!read_expects[i].maybe)
+          count++;
+      foreach (error_expects[i])
+        if (!error_expects[i].maybe)
+          count++;
+      return count;
+    endfunction
+
+    // Commands
+
+    // Fill header bits that the decoder must ignore
+    function automatic words_t dress(words_t words);
+      bit [7:0] opcode = words[0][63:56];
+      if (!junk_fields || words.size() != (opcode == OP_JOB ? 6 : opcode == OP_SLICE_WR ? 2 : 1))
+        return words;
+      case (opcode)
+        OP_JOB: begin
+          words[0][39:32] = 8'($urandom);
+          for (int i = 1; i < 6; i++)
+            words[i][63:40] = 24'($urandom);
+          for (int i = 1; i < 6; i++)
+            words[i][5:0] = 6'($urandom);
+        end
+        OP_SLICE_WR: begin
+          words[0][55:51] = 5'($urandom);
+          words[0][46:16] = 31'($urandom);
+        end
+        OP_SLICE_RD: begin
+          words[0][55:51] = 5'($urandom);
+          words[0][47:16] = 32'($urandom);
+        end
+        OP_STATUS:
+          words[0][55:0] = 56'(random_word());
+        default: ;
+      endcase
+      return words;
+    endfunction
+
+    function automatic void send(words_t words, rpu_packet reply = null);
+      send_raw(dress(words), reply);
+    endfunction
+
+    function automatic void send_raw(words_t words, rpu_packet reply = null);
+      u_cmd.send(words);
+      if (reply != null) begin
+        reply.end_word = u_cmd.queued_total;
+        if (reply.opcode() == OP_ERROR)
+          error_expects.push_back(reply);
+        else
+          read_expects.push_back(reply);
+      end
+    endfunction
+
+    function automatic rpu_packet read_reg(int s, bit [15:0] address);
+      word_t value;
+      word_t mask;
+      rpu_packet reply;
+      model.expect_register(s, address, value, mask);
+      reply = rd_data_reply(s, address, value, mask);
+      send(slice_rd_packet(s, address), reply);
+      registers_checked++;
+      return reply;
+    endfunction
+
+    function automatic void write_reg(int s, bit broadcast, bit [15:0] address, word_t value,
+                                      bit [7:0] busy = 8'h00);
+      send(slice_wr_packet(s, broadcast, address, value));
+      model.config_write(s, broadcast, address, value, busy);
+    endfunction
+
+    function automatic rpu_packet status_now(bit running, bit [7:0] busy, bit state_known);
+      rpu_packet reply = status_reply(model.tag, model.tag_known, running, busy, state_known);
+      send(status_packet(), reply);
+      return reply;
+    endfunction
+
+    task automatic wait_reply(rpu_packet reply, string what, int limit = 20000);
+      for (int n = 0; !reply.done; n++) begin
+        if (n > limit)
+          fail($sformatf("no reply to %s after %0d sched_clk cycles", what, limit));
+        @(negedge sched_clk);
+      end
+      if (reply.lost)
+        fail($sformatf("reply to %s was lost", what));
+    endtask
+
+    // Wait until every command is taken and every expected reply has arrived
+    task automatic settle(string what);
+      int limit = 4000 + 64 * (outstanding() + u_cmd.queue.size());
+      for (int n = 0; !(u_cmd.idle() && outstanding() == 0); n++) begin
+        if (n > limit)
+          fail($sformatf("%s: %0d replies outstanding and %0d words unsent after %0d sched_clk cycles", what,
+                         outstanding(), u_cmd.queue.size(), limit));
+        @(negedge sched_clk);
+      end
+    endtask
+
+    function automatic word_t value_of(rpu_packet reply);
+      return reply.seen.size() > 1 ? reply.seen[1] : '0;
+    endfunction
+
+    // Resets
+
+    task automatic hold_minimum();
+      fork
+        repeat (16) @(posedge core_clk);
+        repeat (16) @(posedge sched_clk);
+      join
+    endtask
+
+    function automatic bit job_complete_on_ports();
+      return u_mem0.unfinished() == "" && u_mem1.unfinished() == "";
+    endfunction
+
+    task automatic reset_fall(bit core, bit sched);
+      quiet_point();
+      if (core) begin
+        core_reset_pin = 1'b0;
+        core_reset_seen = 1;
+
+        // A job is abandoned unless its last write response was already taken
+        if (job_running) begin
+          if (job_complete_on_ports() && done_expect != null)
+            done_expect.maybe = 1;
+          else
+            done_expect = null;
+          job_running = 0;
+        end
+        model.core_reset();
+      end
+      if (sched)
+        sched_reset_pin = 1'b0;
+    endtask
+
+    task automatic reset_rise(bit core, bit sched);
+      quiet_point();
+      if (core)
+        core_reset_pin = 1'b1;
+      if (sched)
+        sched_reset_pin = 1'b1;
+      if (core_reset_pin && sched_reset_pin)
+        reopen();
+    endtask
+
+    // Replies to commands taken before the reset can only be closed by ERROR 4 now
+    function automatic void purge_replies();
+      rpu_packet kept [$];
+      cut_candidates.delete();
+      foreach (read_expects[i])
+        if (!read_expects[i].done && read_expects[i].end_word <= u_cmd.taken_total) begin
+          read_expects[i].maybe = 1;
+          cut_candidates.push_back(read_expects[i]);
+        end else begin
+          kept.push_back(read_expects[i]);
+        end
+      read_expects = kept;
+      kept.delete();
+      foreach (error_expects[i])
+        if (!error_expects[i].done && error_expects[i].end_word <= u_cmd.taken_total) begin
+          error_expects[i].maybe = 1;
+          cut_candidates.push_back(error_expects[i]);
+        end else begin
+          kept.push_back(error_expects[i]);
+        end
+      error_expects = kept;
+      if (done_expect != null) begin
+        done_expect.maybe = 1;
+        if (core_reset_seen) begin
+          cut_candidates.push_back(done_expect);
+          done_expect = null;
+        end
+      end
+    endfunction
+
+    task automatic check_reopen(longint unsigned taken_before);
+      for (int n = 0; n < REOPEN_LIMIT; n++) begin
+        @(posedge sched_clk);
+        #1ps;
+        if (u_cmd.taken_total != taken_before)
+          return;
+      end
+      fail($sformatf("a command word waited %0d sched_clk cycles after the later reset ended", REOPEN_LIMIT));
+    endtask
+
+    task automatic reopen();
+      longint unsigned taken = u_cmd.taken_total;
+      purge_replies();
+      core_reset_seen = 0;
+      reopen_time = $realtime;
+      resets_done++;
+      if (u_cmd.queue.size() > 0)
+        fork
+          check_reopen(taken);
+        join_none
+    endtask
+
+    // Pulse one or both pins at the minimum length
+    task automatic pulse_reset(bit core, bit sched);
+      reset_fall(core, sched);
+      hold_minimum();
+      reset_rise(core, sched);
+    endtask
+
+    // Jobs
+
+    function automatic job_t new_job(int unsigned rows, bit row32, bit hash, int shift);
+      job_t job;
+      int unsigned elements = 8 * ((rows + 7) / 8);
+      job.tag = next_tag;
+      next_tag++;
+      job.rows = rows;
+      job.row32 = row32;
+      job.hash = hash;
+      job.shift = 6'(shift);
+      for (int c = 0; c < COLUMNS; c++) begin
+        job.column_base[c] = 40'h10_0000_0000 * (c + 1) + {14'($urandom), 6'h0};
+        model.column[c] = new[elements];
+        foreach (model.column[c][e])
+          model.column[c][e] = random_word();
+      end
+      job.output_base = 40'h80_0000_0000 + {16'($urandom), 6'h0};
+      return job;
+    endfunction
+
+    // Key whose radix field (or byte fold) selects a partition
+    function automatic bit [63:0] key_for(int partition, bit hash, int shift);
+      bit [63:0] key = random_word();
+      bit [7:0] folded = '0;
+      if (hash) begin
+        for (int b = 1; b < 8; b++)
+          folded ^= key[8*b +: 8];
+        key[7:0] = folded ^ 8'(partition);
+        return key;
+      end
+      for (int b = 0; b < 8; b++)
+        if (shift + b < 64)
+          key[shift + b] = partition[b];
+      return key;
+    endfunction
+
+    function automatic void keys_from(job_t job, int radixes [$]);
+      foreach (radixes[r])
+        model.column[0][r] = key_for(radixes[r], job.hash, job.shift);
+    endfunction
+
+    function automatic void load_columns(job_t job);
+      int columns = job.row32 ? 4 : 2;
+      store.clear();
+      for (int c = 0; c < columns; c++) begin
+        bit [39:0] base = {job.column_base[c][39:6], 6'h0};
+        for (int e = 0; e < model.column[c].size(); e += 8) begin
+          bit [511:0] line;
+          for (int k = 0; k < 8; k++)
+            line[64*k +: 64] = model.column[c][e + k];
+          store.data[line_index(base + 40'(8 * e))] = line;
+        end
+      end
+    endfunction
+
+    // Give every used partition of every slice its own run of lines
+    function automatic void write_cursors(bit gaps = 1);
+      bit [31:0] next = $urandom_range(4095);
+      for (int s = 0; s < SLICES; s++)
+        for (int p = 0; p < partitions; p++)
+          if (model.used(s, p)) begin
+            write_reg(s, 0, REG_CURSOR + 16'(p), {32'h0, next});
+            next += model.line_count(s, p);
+            if (gaps && $urandom_range(7) == 0)
+              next += $urandom_range(3);
+          end
+    endfunction
+
+    function automatic void rewrite_start_cursors();
+      for (int s = 0; s < SLICES; s++)
+        for (int p = 0; p < partitions; p++)
+          if (model.used(s, p))
+            write_reg(s, 0, REG_CURSOR + 16'(p), {32'h0, model.start_cursor[s][p]});
+    endfunction
+
+    function automatic void start_job(job_t job);
+      model.start(job);
+      u_mem0.arm();
+      u_mem1.arm();
+      done_expect = model.job_done();
+      job_running = 1;
+      send(job_packet(job));
+    endfunction
+
+    task automatic prepare_and_start(job_t job);
+      load_columns(job);
+      model.split_rows(job);
+      write_cursors();
+      start_job(job);
+      note($sformatf("job %02x: %0d rows of %0d B, hash %0d, shift %0d, %0d lines", job.tag, job.rows,
+                     job.row32 ? 32 : 16, job.hash, job.shift, model.lines_total));
+    endtask
+
+    task automatic finish_job(int limit = 0, bit write_error = 0, bit read_error = 0);
+      rpu_packet reply = done_expect;
+      string port0;
+      string port1;
+      if (limit == 0)
+        limit = 20000 + 2 * model.job.rows;
+      if (write_error || read_error) begin
+        reply.word[0][41] = write_error;
+        reply.word[0][40] = read_error;
+      end
+      wait_reply(reply, $sformatf("job %02x", model.job.tag), limit);
+      port0 = u_mem0.unfinished();
+      port1 = u_mem1.unfinished();
+      if (port0 != "")
+        fail($sformatf("JOB_DONE came before the job finished: %s", port0));
+      if (port1 != "")
+        fail($sformatf("JOB_DONE came before the job finished: %s", port1));
+      model.finish();
+      job_running = 0;
+      jobs_checked++;
+      note($sformatf("job %02x done, %0d lines checked", model.job.tag, model.lines_total));
+    endtask
+
+    // Read back cursors, fill state and registers, and hold the stamps to their rules
+    task automatic check_slices(bit every_partition, output bit [31:0] first [SLICES],
+                                output bit [31:0] last [SLICES], output int peak);
+      rpu_packet first_reply [SLICES];
+      rpu_packet last_reply [SLICES];
+      rpu_packet status_reply_of [SLICES];
+      for (int s = 0; s < SLICES; s++) begin
+        for (int p = 0; p < partitions; p++)
+          if (every_partition || model.used(s, p) || p == 0 || p == partitions - 1 || $urandom_range(31) == 0) begin
+            void'(read_reg(s, REG_CURSOR + 16'(p)));
+            void'(read_reg(s, REG_FILL + 16'(p)));
+          end
+        void'(read_reg(s, REG_CONTROL));
+        void'(read_reg(s, REG_ROWS));
+        void'(read_reg(s, REG_LINES));
+        void'(read_reg(s, REG_RESERVED));
+        void'(read_reg(s, REG_WINDOW_START));
+        void'(read_reg(s, REG_WINDOW_END));
+        void'(read_reg(s, REG_WINDOW_APPENDS));
+        status_reply_of[s] = read_reg(s, REG_STATUS);
+        first_reply[s] = read_reg(s, REG_APPEND_FIRST);
+        last_reply[s] = read_reg(s, REG_APPEND_LAST);
+      end
+      void'(status_now(0, 8'h00, 1));
+      settle("slice read-back");
+
+      peak = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        int depth = int'(value_of(status_reply_of[s])[15:8]);
+        first[s] = value_of(first_reply[s])[31:0];
+        last[s] = value_of(last_reply[s])[31:0];
+        if (depth > 32)
+          fail($sformatf("slice %0d reports a flush-queue peak of %0d", s, depth));
+        if (model.lines[s] != 0 && depth == 0)
+          fail($sformatf("slice %0d sent %0d lines with a flush-queue peak of 0", s, model.lines[s]));
+        if (depth > peak)
+          peak = depth;
+        if (model.slice_rows[s] != 0) begin
+          if (first[s] > last[s])
+            fail($sformatf("slice %0d APPEND_FIRST %0d is after APPEND_LAST %0d", s, first[s], last[s]));
+          if (last[s] - first[s] + 1 < model.slice_rows[s])
+            fail($sformatf("slice %0d appended %0d rows in %0d cycles", s, model.slice_rows[s],
+                           last[s] - first[s] + 1));
+        end
+      end
+    endtask
+
+    task automatic check_job(bit every_partition = 0);
+      bit [31:0] first [SLICES];
+      bit [31:0] last [SLICES];
+      int peak;
+      check_slices(every_partition, first, last, peak);
+    endtask
+
+    function automatic int most_outstanding();
+      int most = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (u_mem0.peak_outstanding[k] > most)
+          most = u_mem0.peak_outstanding[k];
+        if (u_mem1.peak_outstanding[k] > most)
+          most = u_mem1.peak_outstanding[k];
+      end
+      return most;
+    endfunction
+
+    // Run a job twice on a quiet memory and count the appends in the steady window
+    task automatic measure(job_t job, string figure);
+      bit [31:0] first [SLICES];
+      bit [31:0] last [SLICES];
+      bit [31:0] again_first [SLICES];
+      bit [31:0] again_last [SLICES];
+      rpu_packet appends [SLICES];
+      bit [31:0] window_start = 0;
+      bit [31:0] window_end = 32'hFFFF_FFFF;
+      longint unsigned total = 0;
+      int peak;
+      int peak_again;
+      real rate;
+
+      write_reg(0, 1, REG_WINDOW_START, 64'h0);
+      write_reg(0, 1, REG_WINDOW_END, 64'hFFFF_FFFF);
+      prepare_and_start(job);
+      finish_job();
+      check_slices(1, first, last, peak);
+
+      for (int s = 0; s < SLICES; s++) begin
+        if (first[s] > window_start)
+          window_start = first[s];
+        if (last[s] < window_end)
+          window_end = last[s];
+      end
+      if (window_end < window_start)
+        fail($sformatf("no steady window: last first append %0d, first last append %0d", window_start, window_end));
+      note($sformatf("steady window is job cycles %0d to %0d", window_start, window_end));
+
+      // Repeat the identical job with the window set
+      rewrite_start_cursors();
+      write_reg(0, 1, REG_WINDOW_START, {32'h0, window_start});
+      write_reg(0, 1, REG_WINDOW_END, {32'h0, window_end});
+      start_job(job);
+      finish_job();
+      for (int s = 0; s < SLICES; s++)
+        appends[s] = read_reg(s, REG_WINDOW_APPENDS);
+      check_slices(1, again_first, again_last, peak_again);
+
+      for (int s = 0; s < SLICES; s++) begin
+        if (again_first[s] != first[s] || again_last[s] != last[s])
+          fail($sformatf("slice %0d stamps %0d..%0d did not repeat as %0d..%0d", s, again_first[s],
+                         again_last[s], first[s], last[s]));
+        if (value_of(appends[s]) > window_end - window_start + 1)
+          fail($sformatf("slice %0d counted %0d appends in a window of %0d cycles", s, value_of(appends[s]),
+                         window_end - window_start + 1));
+        total += value_of(appends[s]);
+      end
+      if (peak_again > peak)
+        peak = peak_again;
+      rate = real'(total) / real'(window_end - window_start + 1);
+      note($sformatf("%0d appends in %0d cycles, at most %0d reads outstanding for one slice", total,
+                     window_end - window_start + 1, most_outstanding()));
+      $display("FIGURE %s %0.3f", figure, rate);
+      $display("FIGURE queue_peak %0d", peak);
+    endtask
+
+    function automatic void fill_uniform();
+      foreach (model.column[0][e])
+        model.column[0][e] = random_word();
+    endfunction
+
+    // Sorted keys with a share of one hot radix
+    function automatic void fill_sorted(job_t job, int hot, int hot_percent);
+      bit [63:0] keys [$];
+      foreach (model.column[0][e]) begin
+        bit [63:0] key = random_word();
+        if (int'($urandom_range(99)) < hot_percent)
+          key = key_for(hot, 0, job.shift);
+        keys.push_back(key);
+      end
+      keys.sort();
+      foreach (keys[e])
+        model.column[0][e] = keys[e];
+    endfunction
+
+    task automatic memory_quiet(int latency);
+      u_mem0.read_latency = latency;
+      u_mem1.read_latency = latency;
+      u_mem0.reorder = 0;
+      u_mem1.reorder = 0;
+      u_mem0.jitter = 0;
+      u_mem1.jitter = 0;
+      u_mem0.r_idle_percent = 0;
+      u_mem1.r_idle_percent = 0;
+      u_mem0.ar_stall_percent = 0;
+      u_mem1.ar_stall_percent = 0;
+      u_mem0.aw_stall_percent = 0;
+      u_mem1.aw_stall_percent = 0;
+      u_mem0.w_stall_percent = 0;
+      u_mem1.w_stall_percent = 0;
+    endtask
+
+    task automatic memory_busy(int jitter, int bunch, int stall_percent);
+      u_mem0.reorder = 1;
+      u_mem1.reorder = 1;
+      u_mem0.jitter = jitter;
+      u_mem1.jitter = jitter;
+      u_mem0.bunch_max = bunch;
+      u_mem1.bunch_max = bunch;
+      u_mem0.ar_stall_percent = stall_percent;
+      u_mem1.ar_stall_percent = stall_percent;
+      u_mem0.aw_stall_percent = stall_percent;
+      u_mem1.aw_stall_percent = stall_percent;
+      u_mem0.w_stall_percent = stall_percent;
+      u_mem1.w_stall_percent = stall_percent;
+    endtask
+
+    task automatic wait_lines(int port, int unsigned count, int limit = 200000);
+      for (int n = 0; (port == 0 ? u_mem0.lines_written : u_mem1.lines_written) < count; n++) begin
+        if (n > limit)
+          fail($sformatf("m%0d wrote fewer than %0d lines in %0d cycles", port, count, limit));
+        @(posedge core_clk);
+      end
+    endtask
+
+    task automatic wait_reads(int unsigned count, int limit = 200000);
+      for (int n = 0; u_mem0.reads_accepted + u_mem1.reads_accepted < count; n++) begin
+        if (n > limit)
+          fail($sformatf("fewer than %0d reads in %0d cycles", count, limit));
+        @(posedge core_clk);
+      end
+    endtask
+
+    // Draw every row's radix from a small set of partitions
+    function automatic void limited_radixes(job_t job, int choices [$], output int radixes [$]);
+      radixes.delete();
+      for (int unsigned r = 0; r < job.rows; r++)
+        radixes.push_back(choices[$urandom_range(choices.size() - 1)]);
+    endfunction
+
+    // Tests
+
+    task automatic test_workload();
+      job_t job;
+      memory_quiet(24);
+      job = new_job(32768, 0, 0, $urandom_range(56));
+      fill_uniform();
+      measure(job, "rows_per_cycle");
+    endtask
+
+    task automatic test_rows32();
+      job_t job;
+      memory_quiet(24);
+      job = new_job(8192, 1, 0, $urandom_range(56));
+      fill_uniform();
+      measure(job, "rows_per_cycle_32b");
+    endtask
+
+    task automatic test_sorted();
+      job_t job;
+      memory_quiet(8 + $urandom_range(32));
+      u_mem0.r_idle_percent = 5;
+      u_mem1.r_idle_percent = 5;
+
+      job = new_job(8192, 0, 0, 56);
+      fill_sorted(job, 8'h2A, 40);
+      prepare_and_start(job);
+      finish_job();
+      check_job();
+
+      job = new_job(2048, 1, 0, 56);
+      fill_sorted(job, 8'hC5, 60);
+      prepare_and_start(job);
+      finish_job();
+      check_job();
+
+      // Every row of a slice to one partition
+      job = new_job(1024, 0, 0, 0);
+      begin
+        int radixes [$];
+        for (int r = 0; r < 1024; r++)
+          radixes.push_back(r / 128 == 3 ? 8'h77 : 8'h2A);
+        keys_from(job, radixes);
+      end
+      prepare_and_start(job);
+      finish_job();
+      check_job();
+    endtask
+
+    task automatic test_ragged();
+      int sizes [$] = '{0, 1, 5, 7, 8, 9, 63, 64, 65, 71, 127, 0, 200, 513, 1000};
+      int previous [$];
+      memory_quiet(12);
+      u_mem0.reorder = 1;
+      u_mem1.reorder = 1;
+      u_mem0.jitter = 8;
+      u_mem1.jitter = 8;
+      foreach (sizes[i]) begin
+        job_t job = new_job(sizes[i], i % 2, 0, $urandom_range(60));
+        fill_uniform();
+        prepare_and_start(job);
+        finish_job();
+        check_job(sizes[i] == 65);
+
+        // A job clears the fill state that the previous job left
+        foreach (previous[k])
+          void'(read_reg(previous[k] / MAX_PARTITIONS, REG_FILL + 16'(previous[k] % MAX_PARTITIONS)));
+        settle("fill state of the previous job");
+        previous.delete();
+        for (int s = 0; s < SLICES; s++)
+          for (int p = 0; p < partitions; p++)
+            if (model.fill[s][p] != 0)
+              previous.push_back(s * MAX_PARTITIONS + p);
+      end
+    endtask
+
+    task automatic test_backpressure();
+      job_t job;
+      memory_quiet(16);
+      memory_busy(40, 12, 0);
+      u_mem1.ar_stall_percent = 20;
+      u_mem1.aw_stall_percent = 10;
+      u_mem1.w_stall_percent = 10;
+      u_rsp.ready_percent = 70;
+
+      job = new_job(8192, 0, 0, $urandom_range(56));
+      fill_uniform();
+      prepare_and_start(job);
+      wait_lines(0, 64);
+      note("m0 WREADY low for 300 cycles");
+      u_mem0.stall_writes(300, 0);
+      core_cycles(420);
+      note("m0 AWREADY low for 250 cycles");
+      u_mem0.stall_addresses(250);
+      core_cycles(360);
+      note("m0 AWREADY and WREADY low for 220 cycles");
+      u_mem0.stall_writes(220, 1);
+      finish_job();
+      note($sformatf("R beats waited on RREADY for %0d cycles on m0 and %0d on m1", u_mem0.read_stall_cycles,
+                     u_mem1.read_stall_cycles));
+      check_job();
+
+      job = new_job(4096, 1, 0, $urandom_range(56));
+      fill_uniform();
+      prepare_and_start(job);
+      wait_lines(1, 32);
+      note("m1 WREADY low for 260 cycles");
+      u_mem1.stall_writes(260, 1);
+      wait_lines(0, u_mem0.lines_written + 16);
+      u_mem0.stall_writes(200, 0);
+      finish_job();
+      check_job();
+    endtask
+
+    task automatic test_config();
+      job_t job;
+      int radixes [$];
+      int choices [$];
+      rpu_packet reply;
+      rpu_packet cursor_reads [$];
+      bit [31:0] low;
+      bit [31:0] high;
+      bit [15:0] unlisted [$] = '{16'h0100, 16'h03FF, 16'h0500, 16'h07FF, 16'h080A, 16'h0BFF, 16'h0FFF,
+                                  16'h4000, 16'h8000, 16'hFFFF};
+      bit [15:0] named [$] = '{REG_CONTROL, REG_ROWS, REG_STATUS, REG_LINES, REG_RESERVED, REG_APPEND_FIRST,
+                               REG_APPEND_LAST, REG_WINDOW_START, REG_WINDOW_END, REG_WINDOW_APPENDS};
+      memory_quiet(20);
+      u_rsp.ready_percent = 50;
+      junk_fields = 1;
+
+      // Registers after reset
+      note("every register of every slice after reset");
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (named[i])
+          void'(read_reg(s, named[i]));
+        foreach (unlisted[i])
+          void'(read_reg(s, unlisted[i]));
+        void'(read_reg(s, REG_FILL + 16'(s)));
+      end
+      void'(status_now(0, 8'h00, 1));
+      settle("registers after reset");
+
+      // Cursor width, broadcast and aliases
+      note("cursor writes, broadcast and unlisted addresses");
+      for (int s = 0; s < SLICES; s++)
+        write_reg(s, 0, REG_CURSOR + 16'(5 + s), {32'hDEAD_BEEF, 32'(s * 1000 + 17)});
+      write_reg(3, 1, REG_CURSOR + 16'd200, 64'h0000_0000_0BAD_CAFE);
+      for (int s = 0; s < SLICES; s++) begin
+        write_reg(s, 0, REG_CURSOR + 16'd0, {32'h0, 32'(s + 40)});
+        write_reg(s, 0, REG_CURSOR + 16'(partitions - 1), {32'h0, 32'(s + 90)});
+      end
+      foreach (unlisted[i])
+        write_reg(i % SLICES, i % 3 == 0, unlisted[i], random_word());
+      write_reg(2, 0, REG_RESERVED, random_word());
+      write_reg(2, 1, REG_RESERVED, random_word());
+      for (int s = 0; s < SLICES; s++) begin
+        void'(read_reg(s, REG_CURSOR + 16'(5 + s)));
+        void'(read_reg(s, REG_CURSOR + 16'd200));
+        void'(read_reg(s, REG_CURSOR + 16'd0));
+        void'(read_reg(s, REG_CURSOR + 16'(partitions - 1)));
+        void'(read_reg(s, REG_RESERVED));
+        foreach (unlisted[i])
+          void'(read_reg(s, unlisted[i]));
+      end
+      settle("cursor and unlisted writes");
+
+      // Window registers
+      for (int s = 0; s < SLICES; s++) begin
+        write_reg(s, 0, REG_WINDOW_START, {32'h0, $urandom});
+        write_reg(s, 0, REG_WINDOW_END, {32'h0, $urandom});
+        void'(read_reg(s, REG_WINDOW_START));
+        void'(read_reg(s, REG_WINDOW_END));
+      end
+      settle("window registers");
+
+      // Malformed packets, each followed by a good read
+      note("malformed packets");
+      for (int s = 1; s < SLICES; s++)
+        write_reg(s, 0, REG_CURSOR + 16'(5 + s), {32'h0, 32'(500 + s)});
+      begin
+        words_t words;
+        word_t header;
+
+        // Unknown opcodes
+        header = {8'h07, 8'h5A, 48'h1234_5678_9ABC};
+        send_raw('{header, random_word(), random_word()}, error_reply(ERR_OPCODE, header));
+        void'(read_reg(1, REG_CURSOR + 16'd6));
+        header = {8'h00, 56'h0};
+        send_raw('{header}, error_reply(ERR_OPCODE, header));
+        header = {8'h85, 8'h03, 48'h0};
+        send_raw('{header, random_word()}, error_reply(ERR_OPCODE, header));
+        void'(read_reg(2, REG_CURSOR + 16'd7));
+
+        // SLICE_WR with cmd_last on its header
+        words = dress(slice_wr_packet(4, 0, REG_CURSOR + 16'd9, 64'h0));
+        send_raw('{words[0]}, error_reply(ERR_LENGTH, words[0]));
+        void'(read_reg(4, REG_CURSOR + 16'd9));
+
+        // SLICE_WR without cmd_last on its data word
+        words = dress(slice_wr_packet(5, 0, REG_CURSOR + 16'd10, 64'h7777));
+        u_cmd.send_word(words[0], 0);
+        u_cmd.send_word(words[1], 0);
+        send_raw('{random_word()}, error_reply(ERR_LENGTH, words[0]));
+        void'(read_reg(5, REG_CURSOR + 16'd10));
+
+        // SLICE_RD without cmd_last, followed by a write that must be dropped with it
+        words = dress(slice_rd_packet(6, REG_CURSOR + 16'd11));
+        header = words[0];
+        u_cmd.send_word(header, 0);
+        words = dress(slice_wr_packet(6, 0, REG_CURSOR + 16'd11, 64'h4444));
+        u_cmd.send_word(words[0], 0);
+        send_raw('{words[1]}, error_reply(ERR_LENGTH, header));
+        void'(read_reg(6, REG_CURSOR + 16'd11));
+
+        // STATUS of two words
+        header = dress(status_packet())[0];
+        u_cmd.send_word(header, 0);
+        send_raw('{random_word()}, error_reply(ERR_LENGTH, header));
+
+        // JOB of five and of seven words
+        job = new_job(64, 0, 0, 0);
+        next_tag--;
+        words = dress(job_packet(job));
+        for (int i = 0; i < 4; i++)
+          u_cmd.send_word(words[i], 0);
+        send_raw('{words[4]}, error_reply(ERR_LENGTH, words[0]));
+        for (int i = 0; i < 6; i++)
+          u_cmd.send_word(words[i], 0);
+        send_raw('{random_word()}, error_reply(ERR_LENGTH, words[0]));
+        void'(status_now(0, 8'h00, 1));
+        void'(read_reg(7, REG_CURSOR + 16'd12));
+        settle("malformed packets");
+        if (u_mem0.reads_accepted + u_mem1.reads_accepted != 0)
+          fail("a malformed JOB started to fetch");
+      end
+
+      // Hash job with configuration traffic while it runs
+      note("hash job with configuration traffic");
+      for (int p = 0; p < 40; p++)
+        choices.push_back((p * 7 + 3) % partitions);
+      job = new_job(16384, 0, 1, 13);
+      limited_radixes(job, choices, radixes);
+      keys_from(job, radixes);
+      load_columns(job);
+      model.split_rows(job);
+      write_cursors();
+      write_reg(0, 1, REG_WINDOW_START, 64'hFFFF_FFF0);
+      write_reg(0, 1, REG_WINDOW_END, 64'hFFFF_FFFF);
+      settle("cursors of the hash job");
+      start_job(job);
+      wait_lines(0, 200);
+      wait_lines(1, 200);
+
+      reply = status_now(1, 8'hFF, 1);
+      for (int s = 0; s < SLICES; s++) begin
+        reply = read_reg(s, REG_STATUS);
+        reply.word[1][0] = 1'b1;
+        reply.mask[1][0] = 1'b1;
+      end
+      write_reg(2, 0, REG_CONTROL, 64'h0000_0000_0000_00F7, 8'hFF);
+      write_reg(0, 1, REG_CONTROL, 64'h0000_0000_0000_0001, 8'hFF);
+      write_reg(5, 0, REG_ROWS, 64'h0, 8'hFF);
+      write_reg(6, 0, REG_ROWS, 64'd12345, 8'hFF);
+      write_reg(0, 1, REG_WINDOW_START, 64'h0, 8'hFF);
+      write_reg(0, 1, REG_WINDOW_END, 64'hFFFF_FFFF, 8'hFF);
+      for (int s = 0; s < SLICES; s++) begin
+        write_reg(s, 0, REG_CURSOR + 16'(partitions - 2), {32'h0, 32'(3000 + s)}, 8'hFF);
+        void'(read_reg(s, REG_CURSOR + 16'(partitions - 2)));
+        void'(read_reg(s, REG_WINDOW_START));
+        void'(read_reg(s, REG_WINDOW_END));
+        void'(read_reg(s, REG_RESERVED));
+        foreach (named[i])
+          void'(read_reg(s, named[i]));
+      end
+      begin
+        job_t second = job;
+        words_t words;
+        word_t header = {8'h3C, 56'h0};
+        second.tag = job.tag + 8'd1;
+        second.rows = 64;
+        words = dress(job_packet(second));
+        send_raw(words, error_reply(ERR_JOB_RUNNING, words[0]));
+        send_raw('{header}, error_reply(ERR_OPCODE, header));
+      end
+
+      // Cursors that flushes update, read twice
+      for (int round = 0; round < 2; round++)
+        foreach (choices[i])
+          if (i < 6)
+            for (int s = 0; s < SLICES; s += 3) begin
+              reply = read_reg(s, REG_CURSOR + 16'(choices[i]));
+              model.cursor_range(s, choices[i], low, high);
+              reply.range_check = 1;
+              reply.low = low;
+              reply.high = high;
+              cursor_reads.push_back(reply);
+            end
+      settle("configuration during the job");
+      for (int k = 0; k < cursor_reads.size() / 2; k++)
+        if (value_of(cursor_reads[k + cursor_reads.size() / 2])[31:0] < value_of(cursor_reads[k])[31:0])
+          fail($sformatf("%s went back from %0d to %0d", cursor_reads[k].name, value_of(cursor_reads[k])[31:0],
+                         value_of(cursor_reads[k + cursor_reads.size() / 2])[31:0]));
+      finish_job();
+      check_job();
+      for (int s = 0; s < SLICES; s++) begin
+        reply = read_reg(s, REG_WINDOW_APPENDS);
+        reply.range_check = 1;
+        reply.low = 1;
+        reply.high = model.slice_rows[s] - 1;
+      end
+      settle("window appends after a mid-job window write");
+
+      // Error flags of one job, cleared by the next
+      note("write and read error flags");
+      job = new_job(512, 1, 1, 0);
+      fill_uniform();
+      u_mem0.write_errors = 1;
+      u_mem1.read_errors = 1;
+      prepare_and_start(job);
+      finish_job(0, 1, 1);
+      check_job();
+      job = new_job(512, 0, 0, 60);
+      fill_uniform();
+      prepare_and_start(job);
+      finish_job();
+      check_job();
+
+      // A ROWS write of zero to an idle slice clears its results, a CONTROL write restarts its window
+      note("idle CONTROL write");
+      write_reg(4, 0, REG_WINDOW_START, 64'h0);
+      write_reg(4, 0, REG_WINDOW_END, 64'hFFFF_FFFF);
+      write_reg(4, 0, REG_CONTROL, 64'h0000_0000_0000_0042);
+      foreach (named[i])
+        void'(read_reg(4, named[i]));
+      settle("idle CONTROL write");
+
+      // Give a zero-row job time to finish before its results are read
+      note("idle ROWS writes of zero");
+      write_reg(5, 0, REG_ROWS, 64'h0);
+      settle("ROWS write");
+      core_cycles(2 * MAX_PARTITIONS);
+      for (int p = 0; p < partitions; p += 17)
+        void'(read_reg(5, REG_FILL + 16'(p)));
+      foreach (named[i]) begin
+        reply = read_reg(5, named[i]);
+        if (named[i] == REG_STATUS)
+          reply.mask[1] = '1;
+      end
+      settle("results of a zero-row slice job");
+
+      // End a zero-row job at once, so the slice is idle by the second STATUS read that follows the write
+      write_reg(3, 0, REG_ROWS, 64'h0);
+      reply = read_reg(3, REG_STATUS);
+      reply.mask[1] = ~64'h3;
+      reply = read_reg(3, REG_STATUS);
+      reply.mask[1] = '1;
+      settle("STATUS after a ROWS write of zero");
+      settle("STATUS right after a ROWS write of zero");
+    endtask
+
+    // Reads of stable cursors and writes of scratch cursors, streamed across a reset
+    function automatic void stream_traffic(int count, int slice);
+      for (int i = 0; i < count; i++)
+        if (i % 3 == 2)
+          send(slice_wr_packet(slice, 0, REG_CURSOR + 16'(210 + i % 8), random_word()));
+        else
+          void'(read_reg(slice, REG_CURSOR + 16'(i % 32)));
+    endfunction
+
+    function automatic void forget_scratch(int slice);
+      for (int p = 210; p < 218; p++)
+        model.cursor_known[slice][p] = 0;
+    endfunction
+
+    task automatic setup_known_cursors(int slice);
+      for (int p = 0; p < 32; p++)
+        write_reg(slice, 0, REG_CURSOR + 16'(p), {32'h0, 32'(7000 + 13 * p)});
+      settle("known cursors");
+    endtask
+
+    // After a reset, write and read back one cursor as the first packets
+    function automatic rpu_packet probe_after_reset(int slice, int partition);
+      write_reg(slice, 0, REG_CURSOR + 16'(partition), {32'h0, $urandom});
+      return read_reg(slice, REG_CURSOR + 16'(partition));
+    endfunction
+
+    task automatic reset_small_job(int rows, int choices [$]);
+      job_t job = new_job(rows, 0, 0, 0);
+      int radixes [$];
+      limited_radixes(job, choices, radixes);
+      keys_from(job, radixes);
+      prepare_and_start(job);
+    endtask
+
+    task automatic test_reset_core();
+      int choices [$] = '{3, 17, 40, 41, 99, 128, 180, 250};
+      int unsigned cuts_before;
+      rpu_packet reply;
+      memory_quiet(16);
+      setup_known_cursors(1);
+
+      // Every cycle of a command word's crossing and of its reply
+      note("core reset at each cycle of a read's round trip");
+      for (int k = 0; k < 28; k++) begin
+        longint unsigned end_word;
+        reply = read_reg(1, REG_CURSOR + 16'(k % 32));
+        end_word = u_cmd.queued_total;
+        while (u_cmd.taken_total < end_word)
+          @(posedge sched_clk);
+        core_cycles(k);
+        #(($urandom_range(900)) * 1ps);
+        reset_fall(1, 0);
+        hold_minimum();
+        reply = probe_after_reset(1, k % 32);
+        reset_rise(1, 0);
+        settle($sformatf("probe after core reset %0d", k));
+      end
+
+      // A reply cut after its header
+      note("core reset cuts a reply");
+      cuts_before = u_rsp.cut_packets;
+      for (int k = 0; k < 3; k++) begin
+        u_rsp.hold_after_header = 1;
+        reply = read_reg(1, REG_CURSOR + 16'(k));
+        for (int n = 0; u_rsp.words.size() == 0; n++) begin
+          if (n > 2000)
+            fail("no reply header to cut");
+          @(posedge sched_clk);
+        end
+        sched_cycles(k);
+        reset_fall(1, 0);
+        hold_minimum();
+        u_rsp.hold_after_header = 0;
+        reply = probe_after_reset(1, 20 + k);
+        reset_rise(1, 0);
+        settle("probe after a cut reply");
+        if (u_rsp.cut_packets != cuts_before + k + 1)
+          fail($sformatf("%0d cut replies closed, expected %0d", u_rsp.cut_packets - cuts_before, k + 1));
+      end
+
+      // An open SLICE_WR and an open JOB are dropped through cmd_last
+      note("core reset with a command packet open");
+      begin
+        words_t words = slice_wr_packet(1, 0, REG_CURSOR + 16'd4, 64'h0000_0000_5555_AAAA);
+        job_t job = new_job(256, 0, 0, 0);
+        words_t job_words = job_packet(job);
+        u_cmd.send_word(words[0], 0);
+        while (!u_cmd.idle())
+          @(posedge sched_clk);
+        sched_cycles(4);
+        reset_fall(1, 0);
+        hold_minimum();
+        u_cmd.send_word(words[1], 1);
+        void'(read_reg(1, REG_CURSOR + 16'd4));
+        reset_rise(1, 0);
+        settle("open SLICE_WR");
+
+        for (int i = 0; i < 3; i++)
+          u_cmd.send_word(job_words[i], 0);
+        while (!u_cmd.idle())
+          @(posedge sched_clk);
+        sched_cycles(2);
+        reset_fall(1, 0);
+        hold_minimum();
+        for (int i = 3; i < 6; i++)
+          u_cmd.send_word(job_words[i], i == 5);
+        void'(status_now(0, 8'h00, 1));
+        reset_rise(1, 0);
+        settle("open JOB");
+        core_cycles(200);
+        if (u_mem0.reads_accepted + u_mem1.reads_accepted != 0)
+          fail("the rest of a JOB cut by a core reset started a job");
+      end
+
+      // Resets in mid-job, at points through fetch, flush and drain
+      for (int k = 0; k < 4; k++) begin
+        int unsigned point;
+        reset_small_job(2048, choices);
+        stream_traffic(12, 1);
+        point = (k == 0) ? 0 : (k == 1) ? 8 : (k == 2) ? 120 : model.lines_total / 2 - 4;
+        if (k == 0)
+          wait_reads(6);
+        else
+          wait_lines(k % 2, point);
+        note($sformatf("core reset in mid-job, %0d lines written", u_mem0.lines_written + u_mem1.lines_written));
+        reset_fall(1, 0);
+        forget_scratch(1);
+        hold_minimum();
+        reply = probe_after_reset(1, 31);
+        reset_rise(1, 0);
+        settle("traffic across a core reset");
+        core_cycles(100);
+      end
+
+      note("full job after the resets");
+      reset_small_job(4096, choices);
+      finish_job();
+      check_job();
+      reset_small_job(1000, '{5, 6, 7});
+      finish_job();
+      check_job();
+    endtask
+
+    task automatic test_reset_sched();
+      int choices [$] = '{1, 2, 64, 65, 130, 190, 191, 255};
+      rpu_packet reply;
+      memory_quiet(16);
+      setup_known_cursors(2);
+
+      note("sched reset at each cycle of a read's round trip");
+      for (int k = 0; k < 28; k++) begin
+        longint unsigned end_word;
+        reply = read_reg(2, REG_CURSOR + 16'(k % 32));
+        end_word = u_cmd.queued_total;
+        while (u_cmd.taken_total < end_word)
+          @(posedge sched_clk);
+        core_cycles(k);
+        #(($urandom_range(900)) * 1ps);
+        reset_fall(0, 1);
+        hold_minimum();
+        reply = probe_after_reset(2, k % 32);
+        reset_rise(0, 1);
+        settle($sformatf("probe after sched reset %0d", k));
+      end
+
+      // A reply open at the reset is forgotten, and the next word starts a packet
+      note("sched reset with a reply open");
+      for (int k = 0; k < 3; k++) begin
+        u_rsp.hold_after_header = 1;
+        reply = read_reg(2, REG_CURSOR + 16'(k));
+        for (int n = 0; u_rsp.words.size() == 0; n++) begin
+          if (n > 2000)
+            fail("no reply header to cut");
+          @(posedge sched_clk);
+        end
+        sched_cycles(k);
+        reset_fall(0, 1);
+        hold_minimum();
+        u_rsp.hold_after_header = 0;
+        reply = probe_after_reset(2, 20 + k);
+        reset_rise(0, 1);
+        settle("probe after an open reply");
+      end
+
+      // The first word after the reset is a header, even with a SLICE_WR open
+      note("sched reset with a command packet open");
+      begin
+        words_t words = slice_wr_packet(2, 0, REG_CURSOR + 16'd4, 64'h0000_0000_5555_AAAA);
+        u_cmd.send_word(words[0], 0);
+        while (!u_cmd.idle())
+          @(posedge sched_clk);
+        sched_cycles(3);
+        reset_fall(0, 1);
+        u_cmd.abandon();
+        hold_minimum();
+        void'(read_reg(2, REG_CURSOR + 16'd4));
+        void'(read_reg(2, REG_CURSOR + 16'd5));
+        reset_rise(0, 1);
+        settle("open SLICE_WR at a sched reset");
+      end
+
+      // A running job goes on across sched resets
+      for (int k = 0; k < 3; k++) begin
+        reset_small_job(4096, choices);
+        stream_traffic(12, 2);
+        wait_lines(k % 2, 40 + 150 * k);
+        note($sformatf("sched reset in mid-job, %0d lines written", u_mem0.lines_written + u_mem1.lines_written));
+        reset_fall(0, 1);
+        u_cmd.skip_open_packet();
+        forget_scratch(2);
+        hold_minimum();
+        reply = probe_after_reset(2, 31);
+        reset_rise(0, 1);
+        settle("traffic across a sched reset");
+        finish_after_sched_reset();
+        check_job();
+      end
+
+      // A job that ends while the scheduler side is held in reset loses its JOB_DONE
+      note("job ends during a long sched reset");
+      reset_small_job(512, choices);
+      wait_reads(4);
+      reset_fall(0, 1);
+      hold_minimum();
+      for (int n = 0; !job_complete_on_ports(); n++) begin
+        if (n > 100000)
+          fail("job did not finish during the sched reset");
+        @(posedge core_clk);
+      end
+      core_cycles(64);
+      reset_rise(0, 1);
+      finish_after_sched_reset();
+      check_job();
+    endtask
+
+    // Expect JOB_DONE only if the job ended clearly after the stream reopened
+    task automatic finish_after_sched_reset();
+      realtime last_response;
+      rpu_packet reply = done_expect;
+      for (int n = 0; !job_complete_on_ports(); n++) begin
+        if (n > 400000)
+          fail("job did not finish after a sched reset");
+        @(posedge core_clk);
+      end
+      last_response = u_mem0.last_response_time > u_mem1.last_response_time ? u_mem0.last_response_time :
+                      u_mem1.last_response_time;
+      if (reply != null && last_response > reopen_time + 25.0) begin
+        note("job ended after the stream reopened, so its JOB_DONE must arrive");
+        reply.maybe = 0;
+        wait_reply(reply, "JOB_DONE after a sched reset");
+      end else if (reply != null && last_response < reopen_time - 25.0) begin
+        note("job ended during the sched reset, so its JOB_DONE must be lost");
+        sched_cycles(200);
+        if (reply.done)
+          fail("JOB_DONE of a job that ended during the sched reset was sent");
+        done_expect = null;
+      end else begin
+        note("job ended as the stream reopened, so its JOB_DONE may be lost");
+        sched_cycles(200);
+        done_expect = null;
+      end
+      for (int n = 0; ; n++) begin
+        rpu_packet status = status_now(0, 8'h00, 0);
+        wait_reply(status, "STATUS");
+        if (value_of(status)[0] == 0)
+          break;
+        if (n > 1000)
+          fail("STATUS shows the job running for ever");
+      end
+      model.finish();
+      job_running = 0;
+      jobs_checked++;
+    endtask
+
+    task automatic test_reset_both();
+      int choices [$] = '{0, 9, 77, 78, 79, 160, 161, 254};
+      rpu_packet reply;
+      memory_quiet(16);
+      setup_known_cursors(3);
+      for (int order = 0; order < 4; order++) begin
+        reset_small_job(2048, choices);
+        stream_traffic(12, 3);
+        wait_lines(order % 2, 30 + 40 * order);
+        note($sformatf("both resets, order %0d", order));
+        case (order)
+          0: begin
+            reset_fall(1, 1);
+            u_cmd.skip_open_packet();
+            hold_minimum();
+            reply = probe_after_reset(3, 31);
+            reset_rise(1, 1);
+          end
+          1: begin
+            reset_fall(1, 0);
+            core_cycles(5);
+            reset_fall(0, 1);
+            u_cmd.skip_open_packet();
+            hold_minimum();
+            reset_rise(1, 0);
+            sched_cycles(4);
+            reply = probe_after_reset(3, 31);
+            reset_rise(0, 1);
+          end
+          2: begin
+            reset_fall(0, 1);
+            u_cmd.skip_open_packet();
+            sched_cycles(7);
+            reset_fall(1, 0);
+            sched_cycles(9);
+            reset_rise(0, 1);
+            core_cycles(6);
+            reply = probe_after_reset(3, 31);
+            hold_minimum();
+            reset_rise(1, 0);
+          end
+          default: begin
+            reset_fall(1, 0);
+            sched_cycles(3);
+            reset_fall(0, 1);
+            u_cmd.skip_open_packet();
+            hold_minimum();
+            reset_rise(0, 1);
+            sched_cycles(2);
+            reply = probe_after_reset(3, 31);
+            reset_rise(1, 0);
+          end
+        endcase
+        forget_scratch(3);
+        settle("traffic across both resets");
+        core_cycles(100);
+      end
+
+      note("full job after the resets");
+      reset_small_job(4096, choices);
+      finish_job();
+      check_job();
+    endtask
+
+    // Rows of one slice that leave line 0 of a hot partition waiting while line 1 fills
+    function automatic void busyclear_rows(int fillers, int gap_before, int gap_after, int waiting, int s,
+                                           ref int radixes [$]);
+      int hot = 8'h2A + s;
+      int other = 8'h90 + s;
+      int count = 0;
+      for (int f = 0; f < fillers; f++)
+        for (int r = 0; r < 4; r++) begin
+          radixes.push_back(8'h40 + 8 * s + f);
+          count++;
+        end
+      for (int r = 0; r < 7; r++) begin
+        radixes.push_back(hot);
+        count++;
+      end
+      for (int g = 0; g < gap_before; g++) begin
+        radixes.push_back(other);
+        count++;
+      end
+      radixes.push_back(hot);
+      count++;
+      for (int g = 0; g < gap_after; g++) begin
+        radixes.push_back(other);
+        count++;
+      end
+      for (int r = 0; r < waiting && count < 64; r++) begin
+        radixes.push_back(hot);
+        count++;
+      end
+      while (count < 64) begin
+        radixes.push_back(count % 3 == 0 ? other : hot);
+        count++;
+      end
+    endfunction
+
+    // Cycles that a slice spent between its first and last append beyond one row per cycle
+    function automatic string stall_cycles(bit [31:0] first [SLICES], bit [31:0] last [SLICES]);
+      string text = "";
+      for (int s = 0; s < SLICES; s++)
+        text = {text, $sformatf(" %0d", int'(last[s] - first[s] + 1) - int'(model.slice_rows[s]))};
+      return text;
+    endfunction
+
+    task automatic test_busyclear();
+      bit [31:0] first [SLICES];
+      bit [31:0] last [SLICES];
+      int peak;
+      memory_quiet(12);
+      for (int round = 0; round < 16; round++) begin
+        job_t job = new_job(512, 0, 0, 0);
+        int radixes [$];
+        int stall = 4 + round;
+        for (int s = 0; s < SLICES; s++)
+          busyclear_rows(2 + (round + s) % 5, (s + round / 4) % 4, s % 3, 9, s, radixes);
+        keys_from(job, radixes);
+        prepare_and_start(job);
+
+        // Hold WREADY from the first line written, so the flush of line 0 finishes later in each round
+        wait_lines(round % 2, 1);
+        if (stall > 0) begin
+          u_mem0.stall_writes(stall, round % 4 == 3);
+          u_mem1.stall_writes(stall + (round % 3), 0);
+        end
+        finish_job(20000);
+        check_slices(0, first, last, peak);
+        note($sformatf("WREADY stall %0d cycles, stall cycles of the rows per slice:%s", stall,
+                       stall_cycles(first, last)));
+      end
+
+      // The same with 32 B rows, line 1 one row short
+      for (int round = 0; round < 4; round++) begin
+        job_t job = new_job(512, 1, 0, 0);
+        int radixes [$];
+        for (int s = 0; s < SLICES; s++)
+          busyclear_rows(1 + (round + s) % 3, (s + round) % 3, 0, 5, s, radixes);
+        keys_from(job, radixes);
+        prepare_and_start(job);
+        wait_lines(0, 1);
+        u_mem0.stall_writes(6 + 3 * round, 0);
+        u_mem1.stall_writes(7 + 3 * round, 0);
+        finish_job(20000);
+        check_slices(0, first, last, peak);
+        note($sformatf("WREADY stall %0d cycles, stall cycles of the rows per slice:%s", 6 + 3 * round,
+                       stall_cycles(first, last)));
+      end
+    endtask
+
+    // Run
+
+    task automatic run();
+      int watchdog_us = 400;
+
+      // Settings
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      if (!$value$plusargs("period_ns=%f", core_period))
+        core_period = 0.9375;
+      if (!$value$plusargs("partitions=%d", partitions))
+        partitions = MAX_PARTITIONS;
+      void'($urandom(seed));
+      sched_phase = real'($urandom_range(1249)) / 1000.0;
+      note($sformatf("seed %0d, core_clk %0.4f ns, sched_clk %0.3f ns with phase %0.3f ns", seed, core_period,
+                     SCHED_PERIOD, sched_phase));
+
+      model = new(partitions);
+      store = new();
+      u_mem0.store = store;
+      u_mem1.store = store;
+      u_mem0.model = model;
+      u_mem1.model = model;
+
+      clocks_enabled = 1;
+      fork
+        run_matcher();
+        begin
+          #(watchdog_us * 1us);
+          fail($sformatf("watchdog: %s still running after %0d us", test_name, watchdog_us));
+        end
+      join_none
+
+      // Hold both resets from the start for more than their minimum length
+      repeat (24) @(posedge sched_clk);
+      if ($urandom_range(1)) begin
+        reset_rise(1, 0);
+        core_cycles(3);
+        reset_rise(0, 1);
+      end else begin
+        reset_rise(0, 1);
+        sched_cycles(3);
+        reset_rise(1, 0);
+      end
+      note("out of reset");
+
+      case (test_name)
+        "workload": test_workload();
+        "rows32": test_rows32();
+        "sorted": test_sorted();
+        "ragged": test_ragged();
+        "backpressure": test_backpressure();
+        "config": test_config();
+        "reset_core": test_reset_core();
+        "reset_sched": test_reset_sched();
+        "reset_both": test_reset_both();
+        "busyclear": test_busyclear();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      settle("end of test");
+      if (done_expect != null)
+        fail("a JOB_DONE is still expected at the end");
+      note($sformatf("%0d jobs, %0d register reads, %0d replies, %0d resets, %0d reset checks", jobs_checked,
+                     registers_checked, replies_matched, resets_done, u_reset_check.checks));
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+  endclass
+
+  rpu_bench bench;
+
+  initial begin
+    bench = new();
+    bench.run();
+  end
+
+endmodule
