@@ -254,32 +254,54 @@ cannot bound that time, and the latency of the Jollytail-RPU interface
 Tests from the findings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top-level testbench covers each finding with ports only.
+The top-level testbench covers each finding with ports only, in the runs of
+``tb/runs.txt`` named below. Every job must complete, and the memory model
+checks each line's data, strobes and cursor as it is written. Each partition's
+``CURSOR`` and ``FILL`` are then read back and compared with the reference
+model.
 
-================================== ==========================================
-Finding                            Test
-================================== ==========================================
-Busy clear as a same-cycle bypass  In one slice's rows, in steady state and
-                                   with WREADY and AWREADY high, keys give
-                                   A x 4, B x k and A x 5, for every k from
-                                   1 to 8. Every job completes, and each
-                                   partition's cursor and ``FILL`` match the
-                                   rows. The model fails at k = 4, and the
-                                   sweep covers a flush latency a few
-                                   cycles off the model's.
-Busy clear missing the last-row    Runs of 9 to 16 rows to one partition
-entry                              (sorted keys), with the same checks.
-Line buffer held until AW          AWREADY held low for 20 cycles while
-                                   WREADY is high, in a job that gives one
-                                   slice three lines or more. No line is lost
-                                   or written twice.
-Queue threshold                    WREADY held low for 200 cycles or more in
-                                   a job of uniform keys.
-Flush read time                    At 128 partitions, a full line followed
-                                   by a run of rows to many partitions at
-                                   one offset. Data and order are checked,
-                                   and the latency is not.
-================================== ==========================================
+========================================= ================ =====================================
+Finding                                   Run              Test
+========================================= ================ =====================================
+Busy clear as a same-cycle bypass         ``models``       In each slice's rows, in steady state
+                                                           and with WREADY and AWREADY high,
+                                                           keys give A x 4, B x k and A x 5 for
+                                                           every k from 1 to 8, after 24 to 40
+                                                           filler rows. Jobs of 128 rows then
+                                                           hold back the R beats of each
+                                                           slice's second group 0 to 12 cycles,
+                                                           with A4 to A8 in that group. The
+                                                           model fails at k = 4, and the sweeps
+                                                           cover a flush latency a few cycles
+                                                           off the model's.
+Busy clear missing the new last-row entry ``models``,      In the same jobs of 128 rows, the
+                                          ``sorted``       other slices get runs of 9 to 16 rows
+                                                           to one partition across the held
+                                                           group. The sorted run gives each
+                                                           slice 128 rows of one partition.
+Line buffer held until AW                 ``models``       Five rows to A and one to B, all in
+                                                           slice 0. From its first line, m0
+                                                           holds AWREADY low for 24 and for 48
+                                                           cycles with WREADY high, and then
+                                                           WREADY with AWREADY high. The other
+                                                           channel must complete its handshake
+                                                           meanwhile, and no line may be lost
+                                                           or written twice.
+Queue threshold                           ``backpressure`` WREADY held low for 300 cycles on m0
+                                                           and 260 on m1 in jobs of uniform
+                                                           keys. The queue peak must not exceed
+                                                           32, and no line may be lost.
+Flush read time                           ``models``       A fresh partition fills a line, and
+                                                           64 partitions then get one row each
+                                                           at one offset, so the appends keep
+                                                           one bank of the waiting line. Four
+                                                           rounds with 16 B rows and two with
+                                                           32 B rows. Data and order are
+                                                           checked, and the latency is not.
+========================================= ================ =====================================
+
+The bench runs at 256 partitions, because it overrides no parameter, so the
+flush read time test holds a bank of the 256-partition map.
 
 What the models leave out
 -------------------------

@@ -62,6 +62,21 @@ module rpu_axi_mem
     longint   due;
   } response_t;
 
+  localparam int ROTATION_READS = 16;
+  localparam int MOVE_REGIONS = 16;
+
+  // A partition whose cursor is rewritten while its lines are written, with one region per value
+  typedef struct {
+    int        slice;
+    int        partition;
+    int        lines;
+    int        regions;
+    bit [31:0] base [MOVE_REGIONS];
+    int        opened [MOVE_REGIONS];
+    int        region;
+    int        next_line;
+  } moved_t;
+
   rpu_line_store store;
   rpu_ref_model  model;
 
@@ -79,11 +94,14 @@ module rpu_axi_mem
   longint w_hold_until = 0;
   int     read_errors = 0;
   int     write_errors = 0;
+  int     hold_from [4] = '{default: 0};
+  int     hold_cycles [4] = '{default: 0};
 
   // Job expectations
   bit          armed = 0;
   bit [39:0]   expected_reads [4][$];
   int unsigned write_count [bit [33:0]];
+  moved_t      moved [$];
 
   // Counters
   longint      cycle = 0;
@@ -93,6 +111,9 @@ module rpu_axi_mem
   int          outstanding [4] = '{default: 0};
   int          peak_outstanding [4] = '{default: 0};
   int unsigned read_stall_cycles = 0;
+  int          reads_issued [4] = '{default: 0};
+  int unsigned ar_handshakes = 0;
+  bit          in_rotation = 0;
 
   // Transactions in flight
   read_t       read_queue [4][$];
@@ -129,9 +150,13 @@ module rpu_axi_mem
   function automatic void arm();
     armed = 1;
     write_count.delete();
+    moved.delete();
     reads_accepted = 0;
     lines_written = 0;
+    ar_handshakes = 0;
+    in_rotation = 1;
     for (int k = 0; k < 4; k++) begin
+      reads_issued[k] = 0;
       expected_reads[k].delete();
       foreach (model.reads[4 * PORT + k][i])
         expected_reads[k].push_back(model.reads[4 * PORT + k][i]);
@@ -182,6 +207,7 @@ module rpu_axi_mem
       last_due[k] = 0;
     end
     read_order.delete();
+    moved.delete();
     aw_queue.delete();
     w_queue.delete();
     b_queue.delete();
@@ -235,9 +261,24 @@ module rpu_axi_mem
     if (araddr != expected_reads[k][0])
       fail($sformatf("m%0d slice %0d read %010x, expected %010x with %0d reads left", PORT, arid, araddr,
                      expected_reads[k][0], expected_reads[k].size()));
+
+    // Hold the fetcher to slice order while every slice of the port has reads left and room for them
+    for (int j = 0; j < 4; j++)
+      if (expected_reads[j].size() == 0)
+        in_rotation = 0;
+    if (ar_handshakes >= ROTATION_READS)
+      in_rotation = 0;
+    if (in_rotation && k != int'(ar_handshakes % 4))
+      fail($sformatf("m%0d read %0d of the job went to slice %0d, expected slice %0d in round robin order", PORT,
+                     ar_handshakes, arid, 4 * PORT + ar_handshakes % 4));
+    ar_handshakes++;
+
     void'(expected_reads[k].pop_front());
     entry.address = araddr;
     entry.due = cycle + read_latency + (jitter > 0 ? longint'($urandom_range(jitter)) : 0);
+    if (hold_cycles[k] > 0 && reads_issued[k] >= hold_from[k])
+      entry.due += hold_cycles[k];
+    reads_issued[k]++;
     if (entry.due < last_due[k])
       entry.due = last_due[k];
     last_due[k] = entry.due;
@@ -251,14 +292,10 @@ module rpu_axi_mem
     reads_accepted++;
   endfunction
 
-  function automatic void commit_write(address_t aw, write_t w);
-    bit [33:0] index = line_index(aw.address);
+  // Compare a written line with the expected line at an image index
+  function automatic void check_line(bit [33:0] index, address_t aw, write_t w);
     bit [63:0] strobe;
     bit [511:0] expected;
-    if (!armed)
-      fail($sformatf("m%0d write %010x outside a job", PORT, aw.address));
-    if (!model.image_data.exists(index))
-      fail($sformatf("m%0d write %010x from slice %0d falls outside the expected lines", PORT, aw.address, aw.id));
     if (model.image_slice[index] != int'(aw.id))
       fail($sformatf("m%0d line %010x written by slice %0d, expected slice %0d", PORT, aw.address, aw.id,
                      model.image_slice[index]));
@@ -275,9 +312,127 @@ module rpu_axi_mem
         fail($sformatf("m%0d line %010x (slice %0d partition %0d) byte %0d is %02x, expected %02x", PORT,
                        aw.address, aw.id, model.image_partition[index], b, w.data[8*b +: 8],
                        expected[8*b +: 8]));
-    store.write(aw.address, w.data, w.strobe);
     write_count[index] = 1;
+  endfunction
+
+  function automatic bit [39:0] cursor_address(bit [31:0] cursor);
+    return model.aligned(model.job.output_base) + {cursor, 6'h0};
+  endfunction
+
+  // Find the moved partition and region that a written cursor falls in
+  function automatic bit find_moved(int slice, bit [31:0] cursor, output int m, output int r);
+    foreach (moved[i])
+      if (moved[i].slice == slice)
+        for (int j = 0; j < moved[i].regions; j++)
+          if (cursor >= moved[i].base[j] && cursor < moved[i].base[j] + 32'(moved[i].lines)) begin
+            m = i;
+            r = j;
+            return 1;
+          end
+    return 0;
+  endfunction
+
+  // A moved partition writes its next line at the cursor of its current region or opens a later one
+  function automatic void commit_moved(int m, int r, bit [31:0] cursor, address_t aw, write_t w);
+    int line = moved[m].next_line;
+    bit [31:0] expected;
+    if (line >= moved[m].lines)
+      fail($sformatf("m%0d slice %0d partition %0d wrote line %010x after all %0d of its lines", PORT, aw.id,
+                     moved[m].partition, aw.address, moved[m].lines));
+    if (r < moved[m].region)
+      fail($sformatf("m%0d slice %0d partition %0d line %0d went back to cursor %0d of region %0d", PORT, aw.id,
+                     moved[m].partition, line, cursor, r));
+    expected = r > moved[m].region ? moved[m].base[r] :
+               moved[m].base[r] + 32'(line - moved[m].opened[r]);
+    if (cursor != expected)
+      fail($sformatf("m%0d slice %0d partition %0d line %0d written at cursor %0d, expected %0d", PORT, aw.id,
+                     moved[m].partition, line, cursor, expected));
+    if (r > moved[m].region) begin
+      moved[m].opened[r] = line;
+      moved[m].region = r;
+    end
+    check_line(line_index(cursor_address(moved[m].base[0] + 32'(line))), aw, w);
+    moved[m].next_line++;
+  endfunction
+
+  function automatic void commit_write(address_t aw, write_t w);
+    bit [33:0] index = line_index(aw.address);
+    bit [31:0] cursor = 32'((aw.address - model.aligned(model.job.output_base)) >> 6);
+    int m;
+    int r;
+    if (!armed)
+      fail($sformatf("m%0d write %010x outside a job", PORT, aw.address));
+    if (find_moved(int'(aw.id), cursor, m, r)) begin
+      commit_moved(m, r, cursor, aw, w);
+    end else begin
+      if (!model.image_data.exists(index))
+        fail($sformatf("m%0d write %010x from slice %0d falls outside the expected lines", PORT, aw.address,
+                       aw.id));
+      check_line(index, aw, w);
+    end
+    store.write(aw.address, w.data, w.strobe);
     lines_written++;
+  endfunction
+
+  // Follow a partition of this port whose cursor the bench will rewrite during the job
+  function automatic void move_start(int slice, int partition, bit [31:0] start, int lines);
+    moved_t entry;
+    entry.slice = slice;
+    entry.partition = partition;
+    entry.lines = lines;
+    entry.regions = 1;
+    entry.base[0] = start;
+    foreach (entry.opened[r])
+      entry.opened[r] = -1;
+    entry.opened[0] = 0;
+    entry.region = 0;
+    entry.next_line = 0;
+    moved.push_back(entry);
+  endfunction
+
+  function automatic int moved_entry(int slice, int partition);
+    foreach (moved[i])
+      if (moved[i].slice == slice && moved[i].partition == partition)
+        return i;
+    fail($sformatf("m%0d slice %0d partition %0d is not followed", PORT, slice, partition));
+    return -1;
+  endfunction
+
+  // Open a region for a cursor write, and return its index
+  function automatic int move_cursor(int slice, int partition, bit [31:0] value);
+    int m = moved_entry(slice, partition);
+    if (moved[m].regions == MOVE_REGIONS)
+      fail($sformatf("m%0d slice %0d partition %0d has no region left", PORT, slice, partition));
+    moved[m].base[moved[m].regions] = value;
+    moved[m].regions++;
+    return moved[m].regions - 1;
+  endfunction
+
+  function automatic int moved_regions(int slice, int partition);
+    return moved[moved_entry(slice, partition)].regions;
+  endfunction
+
+  // Lines that a region received, known once the job is done
+  function automatic int region_lines(int m, int r);
+    if (moved[m].opened[r] < 0)
+      return 0;
+    for (int j = r + 1; j < moved[m].regions; j++)
+      if (moved[m].opened[j] >= 0)
+        return moved[m].opened[j] - moved[m].opened[r];
+    return moved[m].next_line - moved[m].opened[r];
+  endfunction
+
+  // Values that the cursor held while a region was current
+  function automatic void region_values(int slice, int partition, int r, output bit [31:0] low,
+                                        output bit [31:0] high);
+    int m = moved_entry(slice, partition);
+    low = moved[m].base[r];
+    high = moved[m].base[r] + 32'(region_lines(m, r));
+  endfunction
+
+  function automatic bit [31:0] moved_final(int slice, int partition);
+    int m = moved_entry(slice, partition);
+    return moved[m].base[moved[m].regions - 1] + 32'(region_lines(m, moved[m].regions - 1));
   endfunction
 
   function automatic void pair_writes();

@@ -1754,6 +1754,335 @@ module rpu_tb;
       end
     endtask
 
+    // Partitions of the flush protocol findings, apart from any filler partition
+    function automatic int pattern_a(int k);
+      return 2 * k;
+    endfunction
+
+    function automatic int pattern_b(int k);
+      return 2 * k + 1;
+    endfunction
+
+    function automatic int filler();
+      return 8'hC0 + $urandom_range(15);
+    endfunction
+
+    function automatic void push_rows(int partition, int count, ref int radixes [$]);
+      repeat (count)
+        radixes.push_back(partition);
+    endfunction
+
+    // A x 4, B x k and A x 5 for every k, each pair of partitions fresh, after a run of filler rows
+    function automatic void bypass_sweep_rows(int rows, int warm, ref int radixes [$]);
+      int start = radixes.size();
+      repeat (warm)
+        radixes.push_back(filler());
+      for (int k = 1; k <= 8; k++) begin
+        push_rows(pattern_a(k), 4, radixes);
+        push_rows(pattern_b(k), k, radixes);
+        push_rows(pattern_a(k), 5, radixes);
+        repeat ((warm + k) % 4)
+          radixes.push_back(filler());
+      end
+      while (radixes.size() - start < rows)
+        radixes.push_back(filler());
+    endfunction
+
+    // Sixteen rows of one slice, with A4 to A8 or a long run of one partition across the two groups
+    function automatic void short_rows(int layout, int s, int d, ref int radixes [$]);
+      int start = radixes.size();
+      int run = 9 + (s + d) % 8;
+      if ((layout == 0) == (s == 0)) begin
+        int k = s == 0 ? 4 : s;
+        push_rows(pattern_a(k), 4, radixes);
+        push_rows(pattern_b(k), k, radixes);
+        push_rows(pattern_a(k), 5, radixes);
+      end else begin
+        push_rows(8'h33, s == 0 ? 16 : run, radixes);
+      end
+      while (radixes.size() - start < 16)
+        radixes.push_back(filler());
+    endfunction
+
+    // Rows to 64 partitions at one offset, each round after the full line of a fresh partition
+    function automatic void one_offset_rows(int rows, bit row32, ref int radixes [$]);
+      int start = radixes.size();
+      int order [$];
+      for (int i = 0; i < 64; i++)
+        order.push_back(8'h40 + i);
+      order.shuffle();
+      for (int round = 0; round < (row32 ? 2 : 4); round++) begin
+        push_rows(8'hF0 + round, row32 ? 2 : 4, radixes);
+        foreach (order[i])
+          radixes.push_back(order[i]);
+      end
+      while (radixes.size() - start < rows)
+        radixes.push_back(filler());
+    endfunction
+
+    task automatic run_rows(job_t job, int radixes [$], string what);
+      bit [31:0] first [SLICES];
+      bit [31:0] last [SLICES];
+      int peak;
+      keys_from(job, radixes);
+      prepare_and_start(job);
+      finish_job(20000);
+      check_slices(0, first, last, peak);
+      note($sformatf("%s, stall cycles of the rows per slice:%s", what, stall_cycles(first, last)));
+    endtask
+
+    function automatic void hold_group(int group, int cycles);
+      for (int k = 0; k < 4; k++) begin
+        u_mem0.hold_from[k] = 2 * group;
+        u_mem1.hold_from[k] = 2 * group;
+        u_mem0.hold_cycles[k] = cycles;
+        u_mem1.hold_cycles[k] = cycles;
+      end
+    endfunction
+
+    // Hold AWREADY or WREADY of m0 from the job's start until its first line has waited the given cycles
+    task automatic hold_first_line(job_t job, int radixes [$], bit address, int cycles);
+      int taken;
+      keys_from(job, radixes);
+      if (address)
+        u_mem0.stall_addresses(1000000);
+      else
+        u_mem0.stall_writes(1000000, 0);
+      prepare_and_start(job);
+      for (int n = 0; !(m0_axi_awvalid && m0_axi_wvalid); n++) begin
+        if (n > 20000)
+          fail("no line presented on m0");
+        @(posedge core_clk);
+      end
+      if (address)
+        u_mem0.stall_addresses(cycles);
+      else
+        u_mem0.stall_writes(cycles, 0);
+      core_cycles(cycles - 2);
+
+      // The other channel completes on its own handshake meanwhile
+      if (address) begin
+        taken = u_mem0.w_queue.size();
+        note($sformatf("m0 took %0d W without AW while AWREADY was low", taken));
+      end else begin
+        taken = u_mem0.aw_queue.size();
+        note($sformatf("m0 took %0d AW without W while WREADY was low", taken));
+      end
+      if (taken == 0)
+        fail($sformatf("m0 held one channel for %0d cycles, and the line waited on both", cycles));
+      finish_job(20000);
+      check_job();
+    endtask
+
+    task automatic test_models();
+      int shift = $urandom_range(56);
+      memory_quiet(12);
+
+      // Busy clear as a same-cycle bypass, in steady state
+      for (int round = 0; round < 4; round++) begin
+        job_t job = new_job(1536, 0, 0, shift);
+        int radixes [$];
+        for (int s = 0; s < SLICES; s++)
+          bypass_sweep_rows(192, 24 + s + 3 * round, radixes);
+        run_rows(job, radixes, $sformatf("A x 4, B x k, A x 5 for k = 1 to 8 after %0d or more filler rows",
+                                         24 + 3 * round));
+      end
+
+      // The same at 16 rows per slice, and runs of 9 to 16 rows, with the second group held back
+      for (int d = 0; d <= 12; d++)
+        for (int layout = 0; layout < 2; layout++) begin
+          job_t job = new_job(128, 0, 0, shift);
+          int radixes [$];
+          for (int s = 0; s < SLICES; s++)
+            short_rows(layout, s, d, radixes);
+          hold_group(1, d);
+          run_rows(job, radixes, $sformatf("layout %0d, second group held %0d cycles", layout, d));
+        end
+      hold_group(0, 0);
+
+      // Merge line buffers with one channel of the write held
+      for (int variant = 0; variant < 4; variant++) begin
+        job_t job = new_job(6, 0, 0, shift);
+        int radixes [$] = '{pattern_a(1), pattern_a(1), pattern_a(1), pattern_a(1), pattern_a(1), pattern_b(1)};
+        if (variant % 2)
+          radixes = '{pattern_a(1), pattern_a(1), pattern_b(1), pattern_a(1), pattern_a(1), pattern_a(1)};
+        hold_first_line(job, radixes, variant < 2, variant % 2 ? 48 : 24);
+      end
+
+      // Flush reads that wait while appends hold one bank
+      for (int round = 0; round < 2; round++) begin
+        bit row32 = round == 1;
+        job_t job = new_job(row32 ? 1088 : 2176, row32, 0, shift);
+        int radixes [$];
+        for (int s = 0; s < SLICES; s++)
+          one_offset_rows(row32 ? 136 : 272, row32, radixes);
+        run_rows(job, radixes, $sformatf("rows of %0d B to 64 partitions at one offset", row32 ? 32 : 16));
+      end
+    endtask
+
+    // Memory model of the slice's port
+    function automatic void follow_cursor(int s, int p);
+      if (s < 4)
+        u_mem0.move_start(s, p, model.start_cursor[s][p], model.line_count(s, p));
+      else
+        u_mem1.move_start(s, p, model.start_cursor[s][p], model.line_count(s, p));
+    endfunction
+
+    function automatic int moved_regions(int s, int p);
+      return s < 4 ? u_mem0.moved_regions(s, p) : u_mem1.moved_regions(s, p);
+    endfunction
+
+    function automatic void move_cursor(int s, int p, bit [31:0] value);
+      if (s < 4)
+        void'(u_mem0.move_cursor(s, p, value));
+      else
+        void'(u_mem1.move_cursor(s, p, value));
+      write_reg(s, 0, REG_CURSOR + 16'(p), {32'h0, value}, 8'hFF);
+    endfunction
+
+    function automatic void region_values(int s, int p, int r, output bit [31:0] low, output bit [31:0] high);
+      if (s < 4)
+        u_mem0.region_values(s, p, r, low, high);
+      else
+        u_mem1.region_values(s, p, r, low, high);
+    endfunction
+
+    function automatic bit [31:0] moved_final(int s, int p);
+      return s < 4 ? u_mem0.moved_final(s, p) : u_mem1.moved_final(s, p);
+    endfunction
+
+    // A cursor read with the region of its partition's rewrites that it followed, or -1
+    typedef struct {
+      rpu_packet reply;
+      int        slice;
+      int        partition;
+      int        region;
+    } cursor_read_t;
+
+    // Stream cursor reads and writes at partitions whose flushes update them, over the whole job
+    task automatic cursor_race(job_t job, int choices [$], int moved);
+      cursor_read_t reads [$];
+      int radixes [$];
+      bit [31:0] next_base = 32'h0010_0000;
+      int spare = 8'hE0;
+      int writes = 0;
+      int spare_reads = 0;
+      int limit = 40000;
+
+      limited_radixes(job, choices, radixes);
+      keys_from(job, radixes);
+      load_columns(job);
+      model.split_rows(job);
+      write_cursors(0);
+      settle("cursors before the race");
+      for (int s = 0; s < SLICES; s++)
+        for (int j = 0; j < 8; j++)
+          if (model.used(s, spare + j))
+            fail($sformatf("spare cursor %0d of slice %0d is used by the job", spare + j, s));
+      start_job(job);
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < moved; i++)
+          if (model.used(s, choices[i]))
+            follow_cursor(s, choices[i]);
+      note($sformatf("job %02x: %0d rows of %0d B, %0d lines, cursors of %0d partitions per slice rewritten",
+                     job.tag, job.rows, job.row32 ? 32 : 16, model.lines_total, moved));
+
+      // Keep the command stream full until the last line is written
+      for (int n = 0; u_mem0.lines_written + u_mem1.lines_written < model.lines_total; n++) begin
+        if (n > limit)
+          fail($sformatf("job %02x wrote %0d of %0d lines in %0d sched_clk cycles", job.tag,
+                         u_mem0.lines_written + u_mem1.lines_written, model.lines_total, limit));
+        for (int attempt = 0; u_cmd.queue.size() < 4; attempt++) begin
+          cursor_read_t entry;
+          int s = $urandom_range(SLICES - 1);
+          int i = $urandom_range(choices.size() - 1);
+          int p = choices[i];
+          int kind = $urandom_range(7);
+          if (attempt > 1000)
+            fail("no partition of the choices is used by the job");
+          if (!model.used(s, p))
+            continue;
+
+          // Bursts of writes to spare cursors, and reads of them
+          if (kind < 2) begin
+            repeat (3) begin
+              write_reg(s, 0, REG_CURSOR + 16'(spare + $urandom_range(7)), {32'h0, $urandom}, 8'hFF);
+              writes++;
+            end
+            continue;
+          end
+          if (kind == 2) begin
+            void'(read_reg(s, REG_CURSOR + 16'(spare + $urandom_range(7))));
+            spare_reads++;
+            continue;
+          end
+
+          // Rewrites and reads of cursors that flushes update
+          if (i < moved && kind < 5 && moved_regions(s, p) < u_mem0.MOVE_REGIONS) begin
+            move_cursor(s, p, next_base);
+            next_base += model.line_count(s, p) + 32'd8;
+            writes++;
+            continue;
+          end
+          entry.reply = read_reg(s, REG_CURSOR + 16'(p));
+          entry.slice = s;
+          entry.partition = p;
+          entry.region = i < moved ? moved_regions(s, p) - 1 : -1;
+          if (i >= moved) begin
+            model.cursor_range(s, p, entry.reply.low, entry.reply.high);
+            entry.reply.range_check = 1;
+          end
+          reads.push_back(entry);
+        end
+        @(negedge sched_clk);
+      end
+      finish_job();
+      settle("cursor reads during the job");
+      note($sformatf("%0d cursor reads, %0d of them of spare cursors, and %0d cursor writes during the job",
+                     reads.size() + spare_reads, spare_reads, writes));
+
+      // Every read saw a value that its cursor held, and never an older one than the read before
+      foreach (reads[k]) begin
+        bit [31:0] value = value_of(reads[k].reply)[31:0];
+        if (reads[k].region >= 0) begin
+          bit [31:0] low;
+          bit [31:0] high;
+          region_values(reads[k].slice, reads[k].partition, reads[k].region, low, high);
+          if (value < low || value > high)
+            fail($sformatf("%s read %0d after cursor write %0d, which held only %0d to %0d", reads[k].reply.name,
+                           value, reads[k].region, low, high));
+        end
+        for (int j = k + 1; j < reads.size(); j++)
+          if (reads[j].slice == reads[k].slice && reads[j].partition == reads[k].partition) begin
+            if (reads[j].region == reads[k].region && value_of(reads[j].reply)[31:0] < value)
+              fail($sformatf("%s went back from %0d to %0d", reads[k].reply.name, value,
+                             value_of(reads[j].reply)[31:0]));
+            break;
+          end
+      end
+
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < moved; i++)
+          if (model.used(s, choices[i]))
+            model.cursor[s][choices[i]] = moved_final(s, choices[i]);
+      check_job();
+    endtask
+
+    task automatic test_cursors();
+      int choices [$];
+      memory_quiet(16);
+      for (int p = 0; p < 12; p++)
+        choices.push_back((p * 37 + 11) % partitions);
+      cursor_race(new_job(16384, 0, 0, $urandom_range(56)), choices, 4);
+
+      // Rows of 32 B from bunched and reordered beats, with the writes slowed
+      choices.shuffle();
+      memory_busy(24, 8, 0);
+      u_mem0.w_stall_percent = 15;
+      u_mem1.w_stall_percent = 15;
+      cursor_race(new_job(4096, 1, 0, $urandom_range(56)), choices, 4);
+    endtask
+
     // Run
 
     task automatic run();
@@ -1813,6 +2142,8 @@ module rpu_tb;
         "reset_sched": test_reset_sched();
         "reset_both": test_reset_both();
         "busyclear": test_busyclear();
+        "models": test_models();
+        "cursors": test_cursors();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

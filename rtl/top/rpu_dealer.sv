@@ -1,0 +1,145 @@
+// Column dealer
+
+module rpu_dealer (
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              job_start,
+  input  logic              four_columns,
+  input  logic              rvalid,
+  output logic              rready,
+  input  logic [1:0]        rid,
+  input  logic [511:0]      rdata,
+  input  logic [1:0]        rresp,
+  output logic              return_valid,
+  output logic [1:0]        return_slice,
+  output logic              read_error,
+  output logic [3:0]        col_valid,
+  output logic [3:0][255:0] col_data,
+  output logic [3:0][1:0]   col_column,
+  output logic [3:0]        col_last,
+  input  logic [3:0]        col_credit,
+  output logic              dealer_empty
+);
+
+  logic [1:0][511:0] entry_data_q;
+  logic [1:0][1:0]   entry_slice_q;
+  logic              write_pointer_q;
+  logic              read_pointer_q;
+  logic [1:0]        count_q;
+  logic [1:0]        count_next;
+  logic              capture;
+
+  logic [511:0]      head_data;
+  logic [1:0]        head_slice;
+  logic [3:0]        can_load;
+  logic [3:0]        has_credit;
+  logic              move;
+
+  logic [3:0][255:0] stage_low_q;
+  logic [3:0][255:0] stage_high_q;
+  logic [3:0][1:0]   stage_column_q;
+  logic [3:0]        stage_valid_q;
+  logic [3:0]        stage_upper_q;
+  logic [3:0][1:0]   next_column_q;
+  logic [3:0][2:0]   credit_q;
+
+  // Capture R beats into the skid buffer
+  assign capture = rvalid & rready;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      entry_data_q[write_pointer_q] <= rdata;
+      entry_slice_q[write_pointer_q] <= rid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_valid <= capture;
+    return_slice <= rid;
+    read_error <= capture & (rresp != 2'd0);
+  end
+
+  // Move the head beat to its slice
+  assign head_data = entry_data_q[read_pointer_q];
+  assign head_slice = entry_slice_q[read_pointer_q];
+  assign move = (count_q != 2'd0) & can_load[head_slice] & has_credit[head_slice];
+
+  // RREADY stays high only while a beat taken next cycle has room.
+  assign count_next = count_q + {1'b0, capture} - {1'b0, move};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer_q <= 1'b0;
+      read_pointer_q <= 1'b0;
+      count_q <= 2'd0;
+      rready <= 1'b0;
+    end else begin
+      write_pointer_q <= write_pointer_q ^ capture;
+      read_pointer_q <= read_pointer_q ^ move;
+      count_q <= count_next;
+      rready <= ~count_next[1];
+    end
+  end
+
+  // Send each staged beat as two column beats
+  for (genvar i = 0; i < 4; i++) begin : gen_slice
+    logic move_here;
+
+    assign move_here = move & (head_slice == 2'(i));
+    assign can_load[i] = ~stage_valid_q[i] | stage_upper_q[i];
+    assign has_credit[i] = credit_q[i] >= 3'd2;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        stage_valid_q[i] <= 1'b0;
+        stage_upper_q[i] <= 1'b0;
+      end else begin
+        stage_valid_q[i] <= move_here | (stage_valid_q[i] & ~stage_upper_q[i]);
+        stage_upper_q[i] <= ~move_here & stage_valid_q[i] & ~stage_upper_q[i];
+      end
+    end
+
+    // The low half goes out first and then takes the high half. The high
+    // half loads every cycle because it is read only in the cycle after a move.
+    always_ff @(posedge clk) begin
+      stage_low_q[i] <= move_here ? head_data[255:0] : stage_high_q[i];
+      stage_high_q[i] <= head_data[511:256];
+    end
+
+    always_ff @(posedge clk) begin
+      if (move_here) begin
+        stage_column_q[i] <= next_column_q[i];
+      end
+    end
+
+    // Track the column of the next beat
+    always_ff @(posedge clk) begin
+      if (job_start) begin
+        next_column_q[i] <= 2'd0;
+      end else if (move_here) begin
+        if (next_column_q[i] == {four_columns, 1'b1}) begin
+          next_column_q[i] <= 2'd0;
+        end else begin
+          next_column_q[i] <= next_column_q[i] + 2'd1;
+        end
+      end
+    end
+
+    // Reserve both halves when the beat moves
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        credit_q[i] <= 3'd4;
+      end else begin
+        credit_q[i] <= credit_q[i] - {1'b0, move_here, 1'b0} + {2'd0, col_credit[i]};
+      end
+    end
+
+    assign col_valid[i] = stage_valid_q[i];
+    assign col_data[i] = stage_low_q[i];
+    assign col_column[i] = stage_column_q[i];
+    assign col_last[i] = stage_upper_q[i];
+  end
+
+  assign dealer_empty = (count_q == 2'd0) & ~(|stage_valid_q);
+
+endmodule
