@@ -92,7 +92,8 @@ module rpu_fill_state #(
   logic                  next_active;
   logic [1:0]            next_offset;
 
-  // F1 lookup, shared with FILL reads
+  // A FILL read borrows the F1 lookup for one cycle and holds the rows
+  // behind it, so a FILL read during a job costs one append cycle.
   assign lookup_partition = fill_slot ? fill_slot_partition : f1_partition;
   assign lookup_active = table_active[lookup_partition];
   assign lookup_offset = table_offset[lookup_partition];

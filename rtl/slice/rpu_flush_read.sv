@@ -44,6 +44,7 @@ module rpu_flush_read #(
   logic                  cfg_go;
   logic                  forward;
   logic [31:0]           cursor_value;
+  logic [31:0]           cursor_next;
   logic [31:0]           flush_cursor;
   logic                  push_slot;
 
@@ -61,6 +62,7 @@ module rpu_flush_read #(
   assign cfg_go = pending_valid[0] & ~write_back & ~conflict;
 
   assign cursor_value = read_forward[2] ? flush_cursor + 32'd1 : cursor_capture;
+  assign cursor_next = read_forward[2] ? flush_cursor + 32'd2 : cursor_capture + 32'd1;
 
   // A line that moves to egress in its write-back cycle takes the new value
   assign line_cursor = write_back ? cursor_value : flush_cursor;
@@ -79,7 +81,7 @@ module rpu_flush_read #(
       write_enable <= write_back | (cfg_go & pending_write[0]);
       if (write_back) begin
         address <= 8'(read_partition[2]);
-        data <= cursor_value + 32'd1;
+        data <= cursor_next;
       end else if (cfg_go) begin
         address <= 8'(pending_partition[0]);
         data <= pending_data[0];

@@ -127,7 +127,8 @@ module rpu_slice #(
   assign unused_scan = ^{scan_in, test_mode, cfg_wdata[63:32]};
   assign scan_out = 8'd0;
 
-  // Root clock gate of the datapath
+  // The datapath clock runs while any of its state can change, and while
+  // it holds a pulse that the configuration block samples on the free clock.
   assign datapath_enable = ~rst_n | col_valid | fl_credit | rows_write | cursor_access | fill_read
                          | ingress_active | transpose_active | h_valid | fill_active | in_job | draining
                          | queue_valid | arbiter_active | steering_active | cursor_active | egress_active;

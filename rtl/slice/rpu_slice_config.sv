@@ -71,6 +71,8 @@ module rpu_slice_config #(
   logic        register_answer;
   logic [63:0] register_value;
   logic        in_window;
+  logic        window_append;
+  logic        line_counted;
   logic        rb_valid_reg;
   logic [63:0] rb_data_reg;
 
@@ -133,18 +135,30 @@ module rpu_slice_config #(
   // Job cycle, append stamps and counts
   assign in_window = (job_cycle >= window_start) & (job_cycle <= window_end);
 
+  // The window compare and the count take one cycle each. No append is
+  // pending when CONTROL clears the count, since appends keep the slice busy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_cycle <= 32'd0;
+      window_append <= 1'b0;
       window_appends <= 32'd0;
     end else if (control_take) begin
       job_cycle <= 32'd0;
+      window_append <= 1'b0;
       window_appends <= 32'd0;
     end else begin
       job_cycle <= job_cycle + 32'd1;
-      if (append_event && in_window)
+      window_append <= append_event & in_window;
+      if (window_append)
         window_appends <= window_appends + 32'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      line_counted <= 1'b0;
+    else
+      line_counted <= line_sent;
   end
 
   always_ff @(posedge clk) begin
@@ -160,7 +174,7 @@ module rpu_slice_config #(
       end
       if (append_event && !first_seen)
         append_first <= job_cycle;
-      if (line_sent)
+      if (line_counted)
         lines <= lines + 32'd1;
     end
   end
