@@ -159,21 +159,24 @@ Slice
 ~~~~~
 
 The slice utilization target is 46%, counted as standard-cell and macro area
-over core area on the routed slice. The outline follows from the macro area
-and the cell estimate.
+over core area on the routed slice. The plan's first estimate took 5,100 um2
+of cells and gave a core of 241 x 151 um. The first synthesis at 256
+partitions gave 6,325 um2 of cells, which grew to 7,242 um2 after the scan
+swap, taps and placement repair, and the clock tree, hold repair and routing
+are expected to add 10 to 15%.
 
 ====================================== ==========
 Item                                   Area (um2)
 ====================================== ==========
 eight ``fakeram_256x128`` (16.72 x 84)     11,236
 one ``fakeram7_256x32`` (8.36 x 42)           351
-cells after scan, tree and repair           5,100
-total                                      16,687
-core at 46%                                36,280
+cells after tree, repair and routing        8,330
+total                                      19,917
+core at 46%                                43,300
 ====================================== ==========
 
-At 1.6:1 the core is about 241 x 151 um. The macros take 84 um of the height
-against the north edge, which leaves a logic band of about 67 um along the
+At 1.6:1 the core is 263.7 x 164.7 um, inside a die of 265.8 x 166.9 um. The macros take 84 um of the height
+against the north edge, which leaves a logic band of about 80 um along the
 whole width. In each pair of data macros the left one is mirrored (MY), so both
 pin edges face a shared 18 um channel that holds the pair's bank write
 registers and read capture. Four pairs take 4 x (2 x 16.72 + 18) = 206 um,
@@ -242,12 +245,13 @@ Slice port budgets
 Every slice port meets a spine register beside the slice. A path from a spine
 register to a slice pin takes the register's clock-to-output (about 55 ps at
 SS), at most about 150 um of repeated M4 wire (40 to 80 ps) and a buffer, so
-it arrives by about 170 ps. The slice therefore budgets 300 ps for the outside
-part of every input and output path, which leaves the slice 0.9375 - 0.300 -
-0.030 ns of uncertainty, or about 600 ps, from pin to register and from
-register to pin. Every slice input is registered in its first stage, and
-every output comes from a register, so only the wire inside the slice uses
-that time.
+it arrives by about 170 ps. The slice therefore budgets 375 ps (40% of the
+cycle) for the outside part of every input and output path in ``func``, and
+2.5 ns in ``shift``, all counted from the mean clock arrival. That leaves the
+slice about 530 ps from pin to register and from register to pin, after the
+30 ps of uncertainty. Every slice input is registered in its first stage and
+every output comes from a register, so only the wire inside the slice and the
+reset gate of the handshake outputs use that time.
 
 Power
 -----

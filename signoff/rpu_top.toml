@@ -2,7 +2,7 @@ include = "signoff/rpu_top.limits.toml"
 design = "designs/rpu_top.json"
 
 [files]
-synth = "build/rpu_top/results/asap7/rpu_top/base/1_synth.v"
+synth = "build/rpu_top/results/asap7/rpu_top/base/1_2_yosys.v"
 odb = "build/rpu_top/results/asap7/rpu_top/base/6_final.odb"
 gds = "build/rpu_top/results/asap7/rpu_top/base/6_final.gds"
 

@@ -1,0 +1,28 @@
+# Timing views of the placed slice
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_LIB)/setup.tcl
+
+# Load one corner and the placed database
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+    flow::fail "write one corner a session, not $view_corner"
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SLICE_PLACED)
+
+# Read the functional constraints without a driver on the clock port, because
+# the model would count that driver into every arc.
+set ::env(SIGNOFF_MODE) func
+set ::env(SDC_TIMING_MODEL) 1
+read_sdc $::env(SLICE_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# Write the views
+file mkdir $::env(SLICE_VIEWS)
+write_timing_model -library_name rpu_slice_$view_corner -cell_name rpu_slice \
+    $::env(SLICE_VIEWS)/rpu_slice_$view_corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEWS)/rpu_slice.lef
+puts "views: wrote rpu_slice_$view_corner.lib and rpu_slice.lef in $::env(SLICE_VIEWS)"
