@@ -1,0 +1,39 @@
+# rpu_top global-route probe
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(FASTROUTE_TCL)
+
+# Route globally and keep going through congestion, so that the overflow is measured
+set report $::env(REPORTS_DIR)/top_congestion.rpt
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report -verbose
+
+# Count the overflow markers that lie in the spine
+source $::env(TOP_FLOW)/layout.tcl
+::rpu_top::measure
+set total 0
+set spine 0
+set file [open $report r]
+while {[gets $file line] >= 0} {
+  if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+    incr total
+    set y [expr {($y1 + $y2) / 2.0}]
+    if {$y > $::rpu_top::spine_lo && $y < $::rpu_top::spine_hi} {
+      incr spine
+    }
+  }
+}
+close $file
+puts "congestion: $total overflow markers, $spine of them in the spine"
+
+if {[gui::enabled]} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::fit
+  set die [[ord::get_db_block] getDieArea]
+  set area [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $dbu}]
+  save_image -area $area -resolution 0.5 $::env(TOP_CONGESTION_IMAGE)
+  puts "congestion: wrote $::env(TOP_CONGESTION_IMAGE)"
+}

@@ -1,0 +1,31 @@
+# rpu_top slice placement
+
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(TOP_FLOW)/layout.tcl
+::rpu_top::measure
+
+set block [flow::block]
+
+# Find the slices by master, in index order
+set slices {}
+foreach inst [flow::require [flow::insts_of_master rpu_slice] "rpu_slice instances"] {
+  if {![regexp {u_slice_(\d+)$} [$inst getName] -> index]} {
+    flow::fail "unexpected slice name [$inst getName]"
+  }
+  dict set slices $index $inst
+}
+if {[dict size $slices] != 8} {
+  flow::fail "found [dict size $slices] slices, expected 8"
+}
+
+# Place the north row upright and mirror the south row, so that every slice faces the spine
+dict for {index inst} $slices {
+  lassign [::rpu_top::slice_origin $index] x y
+  set orientation [expr {$index < 4 ? "R0" : "MX"}]
+  puts [format "rpu_top floorplan: %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Fence each slice's spine stage beside its port edge
+source $::env(TOP_FLOW)/stages.tcl
