@@ -80,6 +80,18 @@ if {$mode eq "func"} {
     set_case_analysis 1 [top_ports scan_en test_mode]
 }
 
+# Slice read-back upper half
+# No slice register is wider than 32 bits, so every slice drives rb_data[63:32]
+# low from tie cells and its timing view has no arc for those pins. Hold them
+# at 0 so that the spine registers behind them are known constants.
+set tied_readback {}
+foreach slice [get_cells u_slice_*] {
+    for {set bit 32} {$bit < 64} {incr bit} {
+        lappend tied_readback [get_pins "[get_full_name $slice]/rb_data\[$bit\]"]
+    }
+}
+set_case_analysis 0 $tied_readback
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_inputs]
@@ -120,14 +132,20 @@ set_output_delay {*}$sched_outside -max 690 $stream_outputs
 set_output_delay {*}$sched_outside -min 0 $stream_outputs
 
 # Resets and test controls
-set_input_delay {*}$core_outside 0 $core_controls
-set_input_delay {*}$sched_outside 0 $sched_controls
+# In shift mode the tester drives the reset pins like the scan inputs.
+set control_budget 0
+if {$mode eq "shift"} {
+    set control_budget 2500
+}
+set_input_delay {*}$core_outside -max $control_budget $core_controls
+set_input_delay {*}$core_outside -min 0 $core_controls
+set_input_delay {*}$sched_outside -max $control_budget $sched_controls
+set_input_delay {*}$sched_outside -min 0 $sched_controls
 
 # Scan ports
-set scan_budget 0
-if {$mode eq "shift"} {
-    set scan_budget 2500
-}
+# The scan ports keep the tester's budget in every mode. In func they are
+# dead behind scan_en = 0, so the budget costs nothing there.
+set scan_budget 2500
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs

@@ -114,8 +114,8 @@ rsp_valid         out   1        response word valid
 rsp_ready         in    1        response word taken
 rsp_data          out   64       response word
 rsp_last          out   1        last word of a response packet
-m0_axi_*          both  see below AXI4 manager for slices 0 to 3
-m1_axi_*          both  see below AXI4 manager for slices 4 to 7
+m0_axi_*          both  (below)  AXI4 manager for slices 0 to 3
+m1_axi_*          both  (below)  AXI4 manager for slices 4 to 7
 scan_en           in    1        scan shift enable
 test_mode         in    1        test mode, bypasses the reset synchronizers
 scan_in           in    16       scan chain inputs
@@ -337,8 +337,8 @@ Output                                      Falls
                                             low (combinational gate), and
                                             within 3 ``sched_clk`` cycles of
                                             ``core_rst_n`` falling
-``m*_axi_arvalid``, ``awvalid``, ``wvalid``, in the cycle ``core_rst_n`` is
-``rready``, ``bready``                      low (combinational gate)
+``m*_axi_arvalid``, ``awvalid``,            in the cycle ``core_rst_n`` is
+``wvalid``, ``rready``, ``bready``          low (combinational gate)
 =========================================== =================================
 
 ``cmd_ready`` and ``rsp_valid`` stay low until both domains are out of

@@ -63,7 +63,7 @@ $(eval $(call slice_stamp,synth,$(slice_synth_inputs),,$(slice_results)/1_synth.
 $(eval $(call slice_stamp,floorplan,$(slice_floorplan_inputs),synth,$(slice_results)/2_floorplan.odb))
 $(eval $(call slice_stamp,gpl,$(slice_gpl_inputs),floorplan,$(slice_results)/3_3_place_gp.odb))
 $(eval $(call slice_stamp,place,$(slice_place_inputs),gpl,$(slice_placed)))
-$(eval $(call slice_stamp,abstract,$(slice_abstract_inputs),place,$(slice_views)/rpu_slice_BC.lib))
+$(eval $(call slice_stamp,abstract,$(slice_abstract_inputs),place,$(slice_views)/rpu_slice_TC.lib))
 
 .PHONY: slice-force slice-synth slice-floorplan slice-gpl slice-place slice-abstract slice-check slice-image \
 	slice-report
@@ -95,7 +95,7 @@ $(slice_stamps)/place.done: $(slice_stamps)/place.hash $(slice_stamps)/gpl.done
 # corners loaded the fast view takes the slow clock-to-output.
 $(slice_stamps)/abstract.done: $(slice_stamps)/abstract.hash $(slice_stamps)/place.done
 	@mkdir -p $(slice_views)
-	for corner in WC BC; do \
+	for corner in WC BC TC; do \
 		echo "slice: timing view at $$corner"; \
 		$(slice_orfs) run CORNERS=$$corner RUN_SCRIPT=$(abspath flow/rpu_slice/abstract.tcl) \
 			RUN_LOG_NAME_STEM=abstract_$$corner SLICE_PLACED=$(slice_placed) \

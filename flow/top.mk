@@ -11,7 +11,8 @@ TOP_SLICE_VIEWS ?= build/rpu_slice/views/base
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/rpu_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/rpu_slice_WC.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/rpu_slice_BC.lib
-top_slice_views := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
+TOP_SLICE_LIB_TYPICAL ?= $(TOP_SLICE_VIEWS)/rpu_slice_TC.lib
+top_slice_views := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) $(TOP_SLICE_LIB_TYPICAL)
 
 top_work := $(abspath $(TOP_WORK))
 top_results := $(top_work)/results/asap7/rpu_top/$(TOP_VARIANT)

@@ -375,6 +375,44 @@ foreach net [$block getNets] {
 }
 report [expr {[dict size $high] == 0}] "wires above $top_layer" "[dict size $high] nets [lrange [dict keys $high] 0 2]"
 
+# Check macros lie inside the core without overlap
+set illegal {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend illegal "[$macro getName] outside the core"
+    }
+    if {![$macro isFixed]} {
+        lappend illegal "[$macro getName] not fixed"
+    }
+    foreach other $macros {
+        if {$other eq $macro} {
+            continue
+        }
+        set second [$other getBBox]
+        if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+            lappend illegal "[$macro getName] overlaps [$other getName]"
+        }
+    }
+}
+report [expr {[llength $illegal] == 0}] "macros legal" "[llength $illegal] faults [lrange $illegal 0 2]"
+
+# Check every supply pin is on a supply net
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+report [expr {[llength $floating] == 0}] "supply pins connected" "[llength $floating] pins [lrange $floating 0 2]"
+
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
     exit 1

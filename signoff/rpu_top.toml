@@ -24,10 +24,45 @@ name = "fakeram7_256x32"
 name = "rpu_slice"
 lef = "build/rpu_slice/views/base/rpu_slice.lef"
 gds = "build/rpu_slice/results/asap7/rpu_slice/base/6_final.gds"
-lib = { slow = "build/rpu_slice/views/base/rpu_slice_WC.lib", fast = "build/rpu_slice/views/base/rpu_slice_BC.lib" }
+lib = { slow = "build/rpu_slice/views/base/rpu_slice_WC.lib", typical = "build/rpu_slice/views/base/rpu_slice_TC.lib", fast = "build/rpu_slice/views/base/rpu_slice_BC.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by location after global placement"
+
+# Shift mode keeps the functional budgets on the functional ports, and
+# functional mode keeps the tester's budget on the scan ports.
+[[timing.port]]
+name = "m*_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.690]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.690]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.5]

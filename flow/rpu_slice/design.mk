@@ -27,6 +27,7 @@ export ADDITIONAL_LEFS = $(SLICE_KIT)/lef/fakeram_256x128.lef $(SLICE_KIT)/lef/f
 export ADDITIONAL_LIBS = $(SLICE_KIT)/lib/NLDM/fakeram_256x128.lib $(SLICE_KIT)/lib/NLDM/fakeram7_256x32.lib
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
 
 # Synthesis

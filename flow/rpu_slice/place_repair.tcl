@@ -11,3 +11,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
+
+# Join the repair buffers to the supply nets
+global_connect
