@@ -189,11 +189,12 @@ M1 to M6.
 Top
 ~~~
 
-The top is about 1,070 x 505 um. From west to east it holds the 60 um west
-strip, then four columns of slices 241 um wide with three 12 um channels
-between them (60 + 4 x 241 + 3 x 12 = 1,060 um, and the rest is edge
-clearance). From north to south it holds the north row (R0), the 200 um spine
-and the south row (MX), so 2 x 151 + 200 = 502 um.
+The plan's first estimate was 1,070 x 505 um, from a 241 x 151 um slice. With
+the slice at 265.8 x 166.9 um the top is 1,160 x 535 um. From west to east it
+holds the 60 um west strip, then four columns of slices with three 12 um
+channels between them (60 + 4 x 265.8 + 3 x 12 = 1,159 um). From north to
+south it holds the north row (R0), the 200 um spine and the south row (MX),
+so 2 x 166.9 + 200 = 534 um.
 
 The spine height follows from the wires that cross its west end.
 

@@ -69,3 +69,23 @@ with ideal clocks. A dash means the stage did not produce the figure.
      - -
      - -
      - 8.000 rows per cycle, queue peak 29
+   * - top-synth-1
+     - rpu_top
+     - synthesis, slices as black boxes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 162,000 with the slices
+     - 98,364 (25,064 flip-flops)
+   * - top-place-1
+     - rpu_top
+     - detailed placement
+     - -761.8
+     - -1,466,909
+     - +15.3
+     - not finished
+     - -
+     - die 1,160 x 535 um
+     - 98,364 synthesized

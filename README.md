@@ -9,11 +9,13 @@ cursor per partition. It is built in ASAP7 at 1.0667 GHz as two levels:
 that the top places eight times around a spine. Each slice holds eight
 `fakeram_256x128` line banks and one `fakeram7_256x32` cursor memory.
 
-![placed rpu_slice](runs/rpu_slice_placed_small.png)
+![placed rpu_top](runs/rpu_top_placed_small.png)
 
-The placed slice (run `slice-place-1`): four pairs of line banks face their
-18 um channels along the north edge, the cursor memory stands at the east end,
-and every port is on the south edge.
+The placed top (run `top-place-1`): the north row of slices (R0) and the south
+row (MX) flank the spine, with the AXI head in the west strip. Each slice
+(runs/rpu_slice_placed.png) holds four pairs of line banks facing their 18 um
+channels along its outer edge, the cursor memory at its east end, and every
+port on the edge that faces the spine.
 
 ## Documents
 
@@ -38,13 +40,13 @@ measured yet.
 | Bench on the RTL | every run passes | 12 of 12 | `make bench`, `signoff --only bench` |
 | Mutants (30 drawn, 20 control) | 85% and 70% caught | passed at both levels, survivors listed below | `signoff --only mutants` |
 | Protocol models | no error, weak variants fail | passed | `make model` |
-| Slice cells | planned 28,000 (locked planned size 56,000) | 45,124 synthesized | `slice-synth-2` |
-| Top cells | planned 17,000 (locked planned size 34,000) | about 82,000 synthesized | `top-synth-1` |
+| Slice cells | planned 28,000 (locked planned size 56,000) | 45,124 synthesized (45,137 on the final RTL in CI) | `slice-synth-2` |
+| Top cells | planned 17,000 (locked planned size 34,000) | 98,364 synthesized | `top-synth-1` |
 | Slice setup slack at SS, placed | no worse than -47 ps | +0.04 ps | `slice-place-1` |
-| Top setup slack at SS, placed | no worse than -47 ps | see runs/runs.rst | `top-place-1` |
+| Top setup slack at SS, placed | no worse than -47 ps | -761.8 ps (missed) | `top-place-1` |
 | Slice utilization | 46% routed | 43.4% placed | `slice-place-1` |
 | Channels between slices | at most 12 um | 12 um drawn | `top-place-1` |
-| Spine global route overflow | none | see runs/runs.rst | `top-place-1` |
+| Spine global route overflow | none | open (route not finished) | `top-place-1` |
 | Clock insertion, skew | 595 ps, 100 ps at SS and FF | open (no tree yet) | |
 | SLVT share | at most 35% | open | |
 | Static IR drop | 1.0% slice, 2.0% top | open | |
@@ -56,7 +58,11 @@ The design is not signed off. Both levels are synthesized and placed at full
 size; the clock trees, routing, GDS and the full `signoff run` are the next
 work. What is open now:
 
-- The top synthesizes to about 82,000 cells against a locked planned size of
+- The placed top misses timing by 761.8 ps at SS (`top-place-1`). The AXI
+  ready inputs arrive at 420 ps and then enable the merge's 512-bit W and AW
+  registers, and the reset pins pass gates before their fan-out; both need
+  RTL changes (runs/top-place-1.rst).
+- The top synthesizes to 98,364 cells against a locked planned size of
   34,000 (the size check allows 1.5 times that). The merge's two 64 B line
   buffers per slice, the dealer's staging registers and skid buffers and the
   spine stages hold about 24,500 flip-flops, and each flip-flop with an enable
