@@ -1,8 +1,9 @@
 Slice placement, first full-size run
 ====================================
 
-Run ``slice-place-1`` took the slice RTL at commit ``cb4b9d8`` (its state at
-19:58, before the last window-compare and cursor-increment changes) through
+Run ``slice-place-1`` took the slice RTL as it stood between commits
+``adf3aa7`` and ``cb4b9d8`` (before the last window-compare and
+cursor-increment changes, which moved the count by 13 cells) through
 synthesis at SS, the designed floorplan, the scan swap, global placement with
 location-ordered chains, placement repair and detailed placement, with the
 clock at 0.9375 ns, 30 ps of setup uncertainty, 5% OCV on cells and nets and
