@@ -85,7 +85,7 @@ with ideal clocks. A dash means the stage did not produce the figure.
      - -761.8
      - -1,466,909
      - +15.3
-     - not finished
+     - 10,189 (0 in the spine)
      - -
      - die 1,160 x 535 um
      - 98,364 synthesized

@@ -55,6 +55,15 @@ in each unit before it fans out, and the spine links need a second register
 stage for the far columns. The top's size needs the merge's buffering cut to
 what the credit loop needs. None of this was done in this run.
 
-Not checked here: global route overflow of the spine (the run was still
-iterating when this record was written), clock trees, hold after the tree,
-routing and every sign-off check after placement.
+A global route probe after placement found 10,189 overflows, 10,186 of them
+on M2 over slices 0 and 4 and none in the spine. Repair buffers long nets on
+straight lines across a slice corner, legalization then drags the buffers into
+the channels, and about 22 nets are left with horizontal segments over a
+slice. A trial with the legalization bound set to 120 x 90 um cut the
+overflow to 2,319 (still none in the spine) but pushed an AXI output buffer
+130 um into a channel, so that the worst path became -3,312 ps. That setting
+was not kept. Hard blockages over the channels and a second repair pass after
+detailed placement are the next trials.
+
+Not checked here: clock trees, hold after the tree, routing and every
+sign-off check after placement.

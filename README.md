@@ -46,7 +46,7 @@ measured yet.
 | Top setup slack at SS, placed | no worse than -47 ps | -761.8 ps (missed) | `top-place-1` |
 | Slice utilization | 46% routed | 43.4% placed | `slice-place-1` |
 | Channels between slices | at most 12 um | 12 um drawn | `top-place-1` |
-| Spine global route overflow | none | open (route not finished) | `top-place-1` |
+| Spine global route overflow | none | 0 in the spine, 10,189 on M2 over slices 0 and 4 | `top-place-1` |
 | Clock insertion, skew | 595 ps, 100 ps at SS and FF | open (no tree yet) | |
 | SLVT share | at most 35% | open | |
 | Static IR drop | 1.0% slice, 2.0% top | open | |
