@@ -29,6 +29,7 @@
   "rtl/top/rpu_packet_state.sv",
   "rtl/top/rpu_readback_or.sv",
   "rtl/top/rpu_reset.sv",
+  "rtl/top/rpu_reset_repeater.sv",
   "rtl/top/rpu_round_robin.sv",
   "rtl/top/rpu_rsp_packer.sv",
   "rtl/top/rpu_spine_stage.sv",

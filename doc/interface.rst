@@ -40,9 +40,9 @@ A job proceeds as follows.
 4. After its last row, each slice drains every partial line with byte
    strobes, so that only the rows' own bytes are written.
 5. When every slice is idle and every write has its B response, the top sends
-   a ``JOB_DONE`` response. Job control offers it to the response FIFO 10
+   a ``JOB_DONE`` response. Job control offers it to the response FIFO 11
    ``core_clk`` cycles after it sees the last fetcher, dealer, merge or
-   slice become idle.
+   slice 0, 1, 4 or 5 become idle, and 12 cycles after slice 2, 3, 6 or 7.
 
 A job starts every round robin of the fetchers, dealers and merges at its
 first slice, so two equal jobs on a memory with fixed latency take exactly the
@@ -178,7 +178,8 @@ returns in order, while the fabric may reorder and bunch beats of different
 IDs. At most 16 reads are outstanding for each slice. AW and W of one line are
 presented in the same cycle and each completes on its own handshake. The
 write for a line is issued only after both of its flush beats arrived, and
-writes of one slice leave in the order that the slice sent them.
+writes of one slice leave in the order that the slice sent them. Lines of
+different slices may pass each other, for example while AW or W stalls.
 
 Ports of rpu_slice
 ------------------

@@ -181,10 +181,17 @@ response skid entry                 1 a word is read from the response FIFO
 
 An AXI ready or valid input, ``cmd_valid`` and ``rsp_ready`` thus reach only
 gate enables and a few control flip-flops. The merge registers its one-hot
-line select. It computes the select for both outcomes of a load and
-chooses one with the load, so AWREADY and WREADY pass one multiplexer before
-those flip-flops, and the 8:1 line multiplexer is driven from flip-flops. The
-dealer's staging multiplexer is selected by the slice's own state.
+line select a cycle ahead, from its own state alone. The lanes hold the head
+line of one slice, and the next select never names that slice again, so it
+does not wait for the load. When AW or W stalls, the lanes move on to another
+slice's line, which may then leave first. Only lines of one slice must keep
+their order, and the stalled line stays complete in its buffer until it is
+picked again. AWREADY and WREADY therefore reach the AW and W registers and
+the merge's few state flip-flops, which can stand beside the AXI pins, but not
+the select flip-flops beside the lanes. One slice cannot send two lines in
+consecutive cycles, which costs nothing, because each slice fills a line only
+every four cycles. The dealer's staging multiplexer is selected by the slice's
+own state.
 
 The line multiplexer is split into nine lanes: eight of 64 data and 8 strobe
 bits, and one of the 32 cursor bits. Each lane holds its own copy of the
@@ -201,10 +208,12 @@ from the skid entry first.
 
 Job control registers the AND of its idle terms (each fetcher done, each
 dealer and merge empty, no slice busy) once, because the slices' ``busy``
-bits cross up to 900 um of the die. The registered term lags by one cycle,
-so completion waits for nine idle cycles of it. These span the eight cycles
-of the terms that cover the delay of ``busy`` through the slice and its spine
-stage, and one more.
+bits cross up to 900 um of the die. The ``busy`` bits of the four far slices
+(2, 3, 6 and 7) are ORed and registered once more on their way, half across
+the die. The registered term thus lags by up to two cycles, so completion
+waits for ten idle cycles of it. These span the eight cycles of the terms
+that cover the delay of ``busy`` through the slice and its spine stage, and
+the two cycles of lag.
 
 Because the scan flip-flop has only QN, a register that drives another
 register or a port needs an inverter in every bit. The links between the
@@ -217,12 +226,26 @@ true polarity.
 Reset copies
 ~~~~~~~~~~~~
 
-Each spine stage registers the core reset once into ``slice_rst_n``, which
-resets the stage's own flip-flops and its slice. Each merge, dealer and
-fetcher registers a copy of its own, so the reset fans out locally. These
-units leave reset one cycle after the decoder and job control. No work can
-reach them in that cycle, because a job or a configuration access needs a
-command word, which first crosses the command FIFO's pointer synchronizers.
+Each spine stage registers the core reset into ``slice_rst_n``, which resets
+the stage's own flip-flops and its slice. The reset reaches the stages through
+two repeater flip-flops (``rpu_reset_repeater``), one beside the synchronizer
+and one for each stage, which the placer puts half way to it, so no reset wire
+crosses the die in one cycle. The repeaters are kept as modules in synthesis,
+so that they are not merged. Each merge, dealer and fetcher registers a copy of
+its own, so the reset fans out locally. These units leave reset one cycle after
+the decoder and job control, and the spine stages and slices three cycles
+after. No work can reach them in those cycles, because a job or a
+configuration access needs a command word, which first crosses the command
+FIFO's pointer synchronizers.
+
+Job control's configuration broadcast (``cfg_*``) is registered once more
+for all slices alike, so every slice still sees it in the same cycle. The
+placer puts this repeater near the middle of the spine.
+
+The read-back OR registers the OR of each row's two far slices once, half way
+along the row, so slices 2, 3, 6 and 7 answer a read one cycle later than the
+others. The decoder waits for ``rb_valid``, so the extra cycle needs no other
+change.
 The FIFOs, the decoder, the response packer and job control keep the
 synchronizer outputs, because the cross-domain reset of finding DR-8 in the
 Jollytail-RPU design review depends on their timing.

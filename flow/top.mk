@@ -2,7 +2,7 @@
 
 TOP_WORK ?= build/rpu_top
 TOP_VARIANT ?= base
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 # Slice views come from the slice flow's abstract target.
@@ -113,7 +113,7 @@ top-place: $(top_stamps)/place.done
 top_backend = $(call top_orfs_with,backend)
 top_cts_inputs := flow/rpu_top/config.mk flow/rpu_top/backend.mk $(top_library) \
 	constraints/rpu_top.sdc flow/rpu_top/clock_tree.tcl
-top_route_inputs := flow/rpu_top/config.mk flow/rpu_top/backend.mk $(top_library)
+top_route_inputs := flow/rpu_top/config.mk flow/rpu_top/backend.mk $(top_library) flow/rpu_top/route.tcl
 $(eval $(call top_stamp,cts,$(top_cts_inputs),place,$(top_results)/4_cts.odb))
 $(eval $(call top_stamp,route,$(top_route_inputs),cts,$(top_results)/5_route.odb))
 $(eval $(call top_stamp,final,$(top_route_inputs),route,$(top_results)/6_final.gds))
@@ -125,8 +125,14 @@ $(top_stamps)/cts.done: $(top_stamps)/cts.hash $(top_stamps)/place.done
 	touch $@
 
 $(top_stamps)/route.done: $(top_stamps)/route.hash $(top_stamps)/cts.done
-	@echo "top: global and detailed routing"
-	$(top_backend) do-route
+	@echo "top: global routing"
+	$(top_backend) do-5_1_grt
+	@overflow=$$(awk '/Final congestion report/ { found = 1 } found && /^Total/ { print $$NF; exit }' \
+		$(top_logs)/5_1_grt.log); \
+	echo "top: global route overflow $${overflow:-unread}"; \
+	test "$$overflow" = 0 || { echo "top: global route left overflow or no report, so detailed routing is not started"; exit 1; }
+	@echo "top: detailed routing and fill"
+	$(top_backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(top_stamps)/final.done: $(top_stamps)/final.hash $(top_stamps)/route.done

@@ -1,10 +1,13 @@
 include = "signoff/rpu_slice.limits.toml"
 design = "designs/rpu_slice.json"
 
+[vars]
+slice_results = "build/rpu_slice/results/asap7/rpu_slice/base"
+
 [files]
-synth = "build/rpu_slice/results/asap7/rpu_slice/base/1_2_yosys.v"
-odb = "build/rpu_slice/results/asap7/rpu_slice/base/6_final.odb"
-gds = "build/rpu_slice/results/asap7/rpu_slice/base/6_final.gds"
+synth = "$slice_results/1_2_yosys.v"
+odb = "$slice_results/6_final.odb"
+gds = "$slice_results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -12,15 +12,23 @@ export TOP_CLOCK_STEP = 140
 export TOP_CLOCK_SQUARE = 90
 # Insertion delay inside the slice at the slow corner, from its clock pin to
 # its registers, in ps. The slice views carry no clock latency, so the top's
-# registers are balanced to the slice pins plus this figure. Take it from
-# the routed slice once there is one.
-export TOP_SLICE_LATENCY = 300
+# registers are balanced to the slice pins plus this figure, the mean of the
+# routed slice's sinks at SS (255.5 ps in its first full sign-off).
+export TOP_SLICE_LATENCY = 255
 export CTS_GATE_CELL = ICGx3_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CTS_DELAY_STEP = 25
+
+# Global route
+# The floorplan stores the platform's layer derating, so the top's own layers
+# and derating are applied again just before the global route. Overflow is
+# allowed here so that the congestion report is written, and the route
+# stage stops before detailed routing if any remains.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Final stages
 # The slices' layout comes from the routed slice.

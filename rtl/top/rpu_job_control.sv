@@ -55,7 +55,7 @@ module rpu_job_control (
   // through the slice and its spine stage behind the last flush beat. The
   // idle terms pass a register and arrive a cycle late, so the wait is one
   // cycle longer and still spans the cycles it spanned without the register.
-  localparam logic [3:0] QUIET_LAST = 4'd8;
+  localparam logic [3:0] QUIET_LAST = 4'd9;
 
   logic        header_clk;
   logic [4:0]  base_clk;
@@ -85,6 +85,7 @@ module rpu_job_control (
   logic [32:0] rows_difference_q;
   logic [30:0] groups_difference_q;
   logic        units_idle_q;
+  logic        far_busy_q;
   logic [3:0]  quiet_q;
   logic        read_error_q;
   logic        write_error_q;
@@ -274,9 +275,15 @@ module rpu_job_control (
   assign cfg_addr_n = ~cfg_addr_q;
   assign cfg_wdata_n = ~cfg_wdata_q;
 
-  // Detect completion
+  // Detect completion. The far slices' busy bits are registered once more on
+  // their way, half across the die, which adds one cycle to the quiet window.
   always_ff @(posedge clk) begin
-    units_idle_q <= (&fetch_done) & (&dealer_empty) & (&merge_empty) & ~(|slice_busy);
+    far_busy_q <= slice_busy[2] | slice_busy[3] | slice_busy[6] | slice_busy[7];
+  end
+
+  always_ff @(posedge clk) begin
+    units_idle_q <= (&fetch_done) & (&dealer_empty) & (&merge_empty)
+                  & ~(slice_busy[0] | slice_busy[1] | slice_busy[4] | slice_busy[5] | far_busy_q);
   end
 
   assign all_idle = (phase_q == PHASE_RUN) & units_idle_q;

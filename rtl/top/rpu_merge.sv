@@ -39,22 +39,14 @@ module rpu_merge #(
   logic [3:0][2:0]        pending_credit_q;
   logic [1:0]             pointer_q;
 
+  logic [3:0]             current_q;
+  logic [1:0]             current_index;
   logic [3:0]             head_complete;
+  logic [3:0]             request;
   logic [3:0]             grant;
   logic [1:0]             grant_index;
   logic                   load;
-  logic [3:0][1:0]        sent;
-  logic [3:0][1:0]        complete_kept;
-  logic [3:0][1:0]        complete_sent;
-  logic [3:0]             head_sent;
-  logic [1:0]             pointer_kept;
-  logic [1:0]             pointer_sent;
-  logic [3:0]             request_kept;
-  logic [3:0]             request_sent;
-  logic [3:0]             grant_kept;
-  logic [3:0]             grant_sent;
-  logic [3:0][1:0]        select_kept;
-  logic [3:0][1:0]        select_sent;
+  logic [3:0][1:0]        select_slice;
   logic [7:0]             select_next;
   logic [7:0][511:0]      line_data;
   logic [7:0][63:0]       line_strb;
@@ -84,7 +76,7 @@ module rpu_merge #(
 
     assign first_beat = fl_valid[i] & fl_last_n[i];
     assign second_beat = fl_valid[i] & ~fl_last_n[i];
-    assign send_here = load & grant[i];
+    assign send_here = load & current_q[i];
 
     for (genvar b = 0; b < 2; b++) begin : gen_line
       logic         low_load;
@@ -132,9 +124,13 @@ module rpu_merge #(
       assign line_cursor[2*i+b] = ~cursor_n;
 
       // Set a line on its second beat and clear it when it is sent
-      assign sent[i][b] = grant[i] & (head_q[i] == 1'(b));
-      assign complete_kept[i][b] = complete_q[i][b] | high_load;
-      assign complete_sent[i][b] = (complete_q[i][b] & ~sent[i][b]) | high_load;
+      always_ff @(posedge clk) begin
+        if (!local_reset_n) begin
+          complete_q[i][b] <= 1'b0;
+        end else begin
+          complete_q[i][b] <= (complete_q[i][b] & ~(send_here & (head_q[i] == 1'(b)))) | high_load;
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -162,56 +158,41 @@ module rpu_merge #(
 
     assign fl_credit[i] = pending_credit_q[i] != 3'd0;
 
+    // Offer a slice's head line, but never the slice that the lanes hold
     assign head_complete[i] = complete_q[i][head_q[i]];
-    assign head_sent[i] = head_q[i] ^ grant[i];
-    assign request_kept[i] = complete_kept[i][head_q[i]];
-    assign request_sent[i] = complete_sent[i][head_sent[i]];
-    assign select_kept[i] = {grant_kept[i] & head_q[i], grant_kept[i] & ~head_q[i]};
-    assign select_sent[i] = {grant_sent[i] & head_sent[i], grant_sent[i] & ~head_sent[i]};
+    assign request[i] = head_complete[i] & ~current_q[i];
+    assign select_slice[i] = {grant[i] & head_q[i], grant[i] & ~head_q[i]};
   end
 
-  // Pick the next complete line
+  // Pick the next line for the lanes a cycle ahead, without waiting for the
+  // load. The lanes then hold a line of another slice, which may pass a line
+  // that stalls on AW or W, since only lines of one slice keep their order.
+  // AWREADY and WREADY thus reach the output registers and the merge state,
+  // and never the line select.
   rpu_round_robin u_round_robin (
-    .request     (head_complete),
+    .request     (request),
     .pointer     (pointer_q),
     .grant       (grant),
     .grant_index (grant_index)
   );
 
-  assign pointer_kept = job_start ? 2'd0 : pointer_q;
-  assign pointer_sent = job_start ? 2'd0 : grant_index + 2'd1;
+  assign select_next = local_reset_n ? select_slice : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
-      complete_q <= '0;
+      current_q <= 4'd0;
       pointer_q <= 2'd0;
-    end else if (load) begin
-      complete_q <= complete_sent;
-      pointer_q <= pointer_sent;
     end else begin
-      complete_q <= complete_kept;
-      pointer_q <= pointer_kept;
+      current_q <= grant;
+      if (job_start) begin
+        pointer_q <= 2'd0;
+      end else if (|request) begin
+        pointer_q <= grant_index + 2'd1;
+      end
     end
   end
 
-  // Register the pick for the next cycle. The choice is made for both
-  // outcomes of the load, so that AWREADY and WREADY pass one multiplexer,
-  // and the 8:1 line multiplexer is driven from flops.
-  rpu_round_robin u_round_robin_kept (
-    .request     (request_kept),
-    .pointer     (pointer_kept),
-    .grant       (grant_kept),
-    .grant_index ()
-  );
-
-  rpu_round_robin u_round_robin_sent (
-    .request     (request_sent),
-    .pointer     (pointer_sent),
-    .grant       (grant_sent),
-    .grant_index ()
-  );
-
-  assign select_next = !local_reset_n ? 8'd0 : (load ? select_sent : select_kept);
+  assign current_index = {current_q[3] | current_q[2], current_q[3] | current_q[1]};
 
   // Pick the line in nine lanes. Each lane registers its own copy of the
   // select to cut the fan-out, and is kept whole in synthesis so that the
@@ -247,7 +228,7 @@ module rpu_merge #(
   );
 
   // Present AW and W together once both channels are free
-  assign load = (~awvalid | awready) & (~wvalid | wready) & (|head_complete);
+  assign load = (~awvalid | awready) & (~wvalid | wready) & (|current_q);
 
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
@@ -268,7 +249,7 @@ module rpu_merge #(
   );
 
   always_ff @(posedge output_clk) begin
-    awid_local <= grant_index;
+    awid_local <= current_index;
     awaddr_line_n <= ~(output_base + {2'd0, ~pick_cursor_n});
     wdata_n <= pick_data_n;
     wstrb_n <= pick_strb_n;

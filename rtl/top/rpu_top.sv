@@ -201,6 +201,12 @@ module rpu_top (
   logic [7:0]          slice_busy;
   logic [7:0]          spine_busy;
   logic [7:0]          slice_rst_n;
+  logic [7:0]          cfg_select_repeat;
+  logic                cfg_write_repeat_n;
+  logic [15:0]         cfg_addr_repeat_n;
+  logic [63:0]         cfg_wdata_repeat_n;
+  logic                spine_reset_root_n;
+  logic [7:0]          spine_reset_n;
   logic [7:0][7:0]     slice_scan_out;
 
   // Synchronize the resets
@@ -362,17 +368,20 @@ module rpu_top (
   );
 
   rpu_readback_or u_readback_or (
+    .clk          (core_clk),
+    .reset_n      (core_reset_n),
     .slice_valid  (spine_rb_valid),
     .slice_data_n (spine_rb_data_n),
     .rb_valid     (rb_valid),
     .rb_data      (rb_data)
   );
 
-  // The fetchers, dealers, merges and spine stages register the core reset
-  // before use, so they leave reset one cycle after the decoder and job
-  // control. Nothing reaches them in that cycle, because a job start or a
-  // configuration access needs a command word, which crosses the command
-  // FIFO's pointer synchronizers after the link reset ends.
+  // The fetchers, dealers and merges register the core reset before use, so
+  // they leave reset one cycle after the decoder and job control, and the
+  // spine stages and slices three cycles after. Nothing reaches them in those
+  // cycles, because a job start or a configuration access needs a command
+  // word, which crosses the command FIFO's pointer synchronizers after the
+  // link reset ends.
 
   // Serve slices 0 to 3 on m0_axi
   rpu_fetcher #(
@@ -554,10 +563,46 @@ module rpu_top (
   assign m1_axi_awburst = 2'd1;
   assign m1_axi_wlast = 1'b1;
 
+  // Repeat the configuration broadcast once for all slices alike, so that
+  // every slice still sees it in the same cycle. The placer puts the
+  // repeater near the middle of the spine, and no broadcast wire spans the
+  // die in one cycle.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      cfg_select_repeat <= 8'd0;
+    end else begin
+      cfg_select_repeat <= cfg_select;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    cfg_write_repeat_n <= cfg_write_n;
+    cfg_addr_repeat_n <= cfg_addr_n;
+    cfg_wdata_repeat_n <= cfg_wdata_n;
+  end
+
+  // Carry the core reset to the spine stages in two registered hops. The
+  // first repeater sits beside the synchronizer and the second one half way
+  // to its stage, so that no reset wire spans the die in one cycle. Every
+  // slice leaves reset two cycles after the top's own units.
+  rpu_reset_repeater u_spine_reset_root (
+    .clk              (core_clk),
+    .reset_n          (core_reset_n),
+    .repeated_reset_n (spine_reset_root_n)
+  );
+
+  for (genvar index = 0; index < 8; index++) begin : gen_spine_reset
+    rpu_reset_repeater u_repeater (
+      .clk              (core_clk),
+      .reset_n          (spine_reset_root_n),
+      .repeated_reset_n (spine_reset_n[index])
+    );
+  end
+
   // Register every link beside its slice
   rpu_spine_stage u_spine_0 (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (spine_reset_n[0]),
     .slice_rst_n       (slice_rst_n[0]),
     .deal_col_valid    (deal_col_valid[0]),
     .deal_col_data_n   (deal_col_data_n[0]),
@@ -581,10 +626,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[0]),
     .merge_fl_last_n   (merge_fl_last_n[0]),
     .merge_fl_credit   (merge_fl_credit[0]),
-    .cfg_valid         (cfg_select[0]),
-    .cfg_write_n       (cfg_write_n),
-    .cfg_addr_n        (cfg_addr_n),
-    .cfg_wdata_n       (cfg_wdata_n),
+    .cfg_valid         (cfg_select_repeat[0]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[0]),
     .slice_cfg_write   (slice_cfg_write[0]),
     .slice_cfg_addr    (slice_cfg_addr[0]),
@@ -599,7 +644,7 @@ module rpu_top (
 
   rpu_spine_stage u_spine_1 (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (spine_reset_n[1]),
     .slice_rst_n       (slice_rst_n[1]),
     .deal_col_valid    (deal_col_valid[1]),
     .deal_col_data_n   (deal_col_data_n[1]),
@@ -623,10 +668,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[1]),
     .merge_fl_last_n   (merge_fl_last_n[1]),
     .merge_fl_credit   (merge_fl_credit[1]),
-    .cfg_valid         (cfg_select[1]),
-    .cfg_write_n       (cfg_write_n),
-    .cfg_addr_n        (cfg_addr_n),
-    .cfg_wdata_n       (cfg_wdata_n),
+    .cfg_valid         (cfg_select_repeat[1]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[1]),
     .slice_cfg_write   (slice_cfg_write[1]),
     .slice_cfg_addr    (slice_cfg_addr[1]),
@@ -641,7 +686,7 @@ module rpu_top (
 
   rpu_spine_stage u_spine_2 (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (spine_reset_n[2]),
     .slice_rst_n       (slice_rst_n[2]),
     .deal_col_valid    (deal_col_valid[2]),
     .deal_col_data_n   (deal_col_data_n[2]),
@@ -665,10 +710,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[2]),
     .merge_fl_last_n   (merge_fl_last_n[2]),
     .merge_fl_credit   (merge_fl_credit[2]),
-    .cfg_valid         (cfg_select[2]),
-    .cfg_write_n       (cfg_write_n),
-    .cfg_addr_n        (cfg_addr_n),
-    .cfg_wdata_n       (cfg_wdata_n),
+    .cfg_valid         (cfg_select_repeat[2]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[2]),
     .slice_cfg_write   (slice_cfg_write[2]),
     .slice_cfg_addr    (slice_cfg_addr[2]),
@@ -683,7 +728,7 @@ module rpu_top (
 
   rpu_spine_stage u_spine_3 (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (spine_reset_n[3]),
     .slice_rst_n       (slice_rst_n[3]),
     .deal_col_valid    (deal_col_valid[3]),
     .deal_col_data_n   (deal_col_data_n[3]),
@@ -707,10 +752,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[3]),
     .merge_fl_last_n   (merge_fl_last_n[3]),
     .merge_fl_credit   (merge_fl_credit[3]),
-    .cfg_valid         (cfg_select[3]),
-    .cfg_write_n       (cfg_write_n),
-    .cfg_addr_n        (cfg_addr_n),
-    .cfg_wdata_n       (cfg_wdata_n),
+    .cfg_valid         (cfg_select_repeat[3]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[3]),
     .slice_cfg_write   (slice_cfg_write[3]),
     .slice_cfg_addr    (slice_cfg_addr[3]),
@@ -725,7 +770,7 @@ module rpu_top (
 
   rpu_spine_stage u_spine_4 (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (spine_reset_n[4]),
     .slice_rst_n       (slice_rst_n[4]),
     .deal_col_valid    (deal_col_valid[4]),
     .deal_col_data_n   (deal_col_data_n[4]),
@@ -749,10 +794,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[4]),
     .merge_fl_last_n   (merge_fl_last_n[4]),
     .merge_fl_credit   (merge_fl_credit[4]),
-    .cfg_valid         (cfg_select[4]),
-    .cfg_write_n       (cfg_write_n),
-    .cfg_addr_n        (cfg_addr_n),
-    .cfg_wdata_n       (cfg_wdata_n),
+    .cfg_valid         (cfg_select_repeat[4]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[4]),
     .slice_cfg_write   (slice_cfg_write[4]),
     .slice_cfg_addr    (slice_cfg_addr[4]),
@@ -767,7 +812,7 @@ module rpu_top (
 
   rpu_spine_stage u_spine_5 (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (spine_reset_n[5]),
     .slice_rst_n       (slice_rst_n[5]),
     .deal_col_valid    (deal_col_valid[5]),
     .deal_col_data_n   (deal_col_data_n[5]),
@@ -791,10 +836,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[5]),
     .merge_fl_last_n   (merge_fl_last_n[5]),
     .merge_fl_credit   (merge_fl_credit[5]),
-    .cfg_valid         (cfg_select[5]),
-    .cfg_write_n       (cfg_write_n),
-    .cfg_addr_n        (cfg_addr_n),
-    .cfg_wdata_n       (cfg_wdata_n),
+    .cfg_valid         (cfg_select_repeat[5]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[5]),
     .slice_cfg_write   (slice_cfg_write[5]),
     .slice_cfg_addr    (slice_cfg_addr[5]),
@@ -809,7 +854,7 @@ module rpu_top (
 
   rpu_spine_stage u_spine_6 (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (spine_reset_n[6]),
     .slice_rst_n       (slice_rst_n[6]),
     .deal_col_valid    (deal_col_valid[6]),
     .deal_col_data_n   (deal_col_data_n[6]),
@@ -833,10 +878,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[6]),
     .merge_fl_last_n   (merge_fl_last_n[6]),
     .merge_fl_credit   (merge_fl_credit[6]),
-    .cfg_valid         (cfg_select[6]),
-    .cfg_write_n       (cfg_write_n),
-    .cfg_addr_n        (cfg_addr_n),
-    .cfg_wdata_n       (cfg_wdata_n),
+    .cfg_valid         (cfg_select_repeat[6]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[6]),
     .slice_cfg_write   (slice_cfg_write[6]),
     .slice_cfg_addr    (slice_cfg_addr[6]),
@@ -851,7 +896,7 @@ module rpu_top (
 
   rpu_spine_stage u_spine_7 (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (spine_reset_n[7]),
     .slice_rst_n       (slice_rst_n[7]),
     .deal_col_valid    (deal_col_valid[7]),
     .deal_col_data_n   (deal_col_data_n[7]),
@@ -875,10 +920,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[7]),
     .merge_fl_last_n   (merge_fl_last_n[7]),
     .merge_fl_credit   (merge_fl_credit[7]),
-    .cfg_valid         (cfg_select[7]),
-    .cfg_write_n       (cfg_write_n),
-    .cfg_addr_n        (cfg_addr_n),
-    .cfg_wdata_n       (cfg_wdata_n),
+    .cfg_valid         (cfg_select_repeat[7]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[7]),
     .slice_cfg_write   (slice_cfg_write[7]),
     .slice_cfg_addr    (slice_cfg_addr[7]),
