@@ -239,8 +239,10 @@ configuration access needs a command word, which first crosses the command
 FIFO's pointer synchronizers.
 
 Job control's configuration broadcast (``cfg_*``) is registered once more
-for all slices alike, so every slice still sees it in the same cycle. The
-placer puts this repeater near the middle of the spine.
+for all slices alike, so every slice still sees it in the same cycle. One
+repeater (``rpu_config_repeater``) serves the west half of the slices and
+one the east half, so that each can stand near its own stages. They are kept
+as modules in synthesis, because their inputs are equal.
 
 The read-back OR registers the OR of each row's two far slices once, half way
 along the row, so slices 2, 3, 6 and 7 answer a read one cycle later than the
