@@ -26,11 +26,14 @@ foreach port {0 1} {
   if {$y_lo eq ""} {
     flow::fail "rpu_top AXI head: port m$port has no AW or W pins"
   }
+  # Align the band to whole sites and rows, or the placer's last check
+  # counts the cells on its edges as outside
   set core [$block getCoreArea]
-  set y_lo [expr {max([$core yMin], $y_lo - round($margin * $to_dbu))}]
-  set y_hi [expr {min([$core yMax], $y_hi + round($margin * $to_dbu))}]
+  set row [expr {round($::rpu_top::grid_y * $to_dbu)}]
+  set y_lo [expr {max([$core yMin], ($y_lo - round($margin * $to_dbu)) / $row * $row)}]
+  set y_hi [expr {min([$core yMax], (($y_hi + round($margin * $to_dbu)) / $row + 1) * $row)}]
   set x_lo [$core xMin]
-  set x_hi [expr {$x_lo + round($width * $to_dbu)}]
+  set x_hi [expr {$x_lo + round([flow::snap $width $::rpu_top::grid_x] * $to_dbu)}]
 
   # Fence the registers in a narrow band along the edge, which leaves the
   # rest of the west strip to the AXI head's other cells. The band holds

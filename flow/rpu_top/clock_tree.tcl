@@ -435,6 +435,11 @@ dict for {name mean} $means {
 dict for {domain target} $targets {
     puts [format "clock tree: %s target %.1f ps at %s" $domain $target $slow_corner]
 }
+
+# Report the latest nodes, which set the targets
+foreach {name mean} [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 23] {
+    puts [format "clock tree: late node %s, %d clock pins, mean %.1f ps" $name [llength [dict get $sinks $name]] $mean]
+}
 set delay ""
 set padding 0
 for {set round 1} {$round <= 6} {incr round} {
