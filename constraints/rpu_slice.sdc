@@ -84,3 +84,10 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# The reset and the column and credit handshakes reach the root clock gate's
+# enable or fan out across the slice. Their spine registers stand at the
+# slice's edge, so they get 250 ps outside in func and leave the rest inside.
+if {$mode ne "shift"} {
+    set_input_delay {*}$outside -max 250 [slice_ports rst_n col_valid fl_credit]
+}

@@ -350,9 +350,12 @@ it arrives by about 170 ps. The slice therefore budgets 375 ps (40% of the
 cycle) for the outside part of every input and output path in ``func``, and
 2.5 ns in ``shift``, all counted from the mean clock arrival. That leaves the
 slice about 530 ps from pin to register and from register to pin, after the
-30 ps of uncertainty. Every slice input is registered in its first stage and
-every output comes from a register, so only the wire inside the slice and the
-reset gate of the handshake outputs use that time.
+30 ps of uncertainty. Every slice output comes from a register, and every
+input is registered in its first stage, except three. ``col_valid`` and
+``fl_credit`` reach the enable of the slice's root clock gate, whose clock
+arrives at the root of the slice's tree, and ``rst_n`` fans out to the whole
+slice. These three get 250 ps outside, which still leaves 80 ps over the
+170 ps that the spine needs, and 655 ps inside.
 
 Power
 -----

@@ -180,3 +180,23 @@ FF. A dash means the stage did not produce the figure.
      - clean (drc)
      - 7,574 cells, 11,587 macros
      - 25 checks pass; slack and electrical open
+   * - top-place-4
+     - rpu_top
+     - detailed placement, then the top's clock tree
+     - -419.0 (-582.1 after the tree)
+     - -162,009
+     - -2.8 (-51.5 after the tree)
+     - -
+     - -
+     - -
+     - 82,679 placed
+   * - top-place-5
+     - rpu_top
+     - detailed placement with the AXI head and hop fences, then the tree
+     - -1,141.8 (-652.8 after the tree)
+     - -479,126
+     - -2.7 (-52.0 after the tree)
+     - -
+     - -
+     - -
+     - 95,599 placed

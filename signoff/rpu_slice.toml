@@ -30,7 +30,30 @@ stage = "layout"
 reason = "the chains are stitched by location after global placement"
 
 # Slice port budgets: the spine register of every link stands beside the
-# slice, so each side of the boundary gets 40% of the cycle.
+# slice, so each side of the boundary gets 40% of the cycle. The reset and
+# the column and credit handshakes reach the root clock gate's enable or fan
+# out across the slice, so they get 250 ps outside and the rest inside.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "col_valid"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fl_credit"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

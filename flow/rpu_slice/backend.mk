@@ -17,5 +17,6 @@ export CTS_MACRO_LEVELS = 3
 
 # Repair
 # Flat timing reads hold inside the slice a few ps worse than the slice
-# alone, so the repairs after the tree keep 5 ps in hand.
-export HOLD_SLACK_MARGIN = 5
+# alone, and sign-off read the input ports' hold 7 ps short after a repair
+# to 5 ps (slice-signoff-1), so the repairs after the tree keep 15 ps in hand.
+export HOLD_SLACK_MARGIN = 15

@@ -38,8 +38,12 @@ export SPARE_ANCHORS = *u_flush_arbiter.* *u_config.*
 export SPARE_CELLS = NAND2x1 NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 NOR2x1 INVx2 INVx2 AOI22x1 AOI22x1 OAI22x1 OAI22x1 XOR2x1 XOR2x1 BUFx4 SDFHx1 SDFHx1 SDFHx1
 
 # Repair
+# Repair slew to 5% inside the limit, because the sign-off extraction read
+# up to 1.4% over it on the reset fan-out after the flow's repair
+# (slice-signoff-1).
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 5
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
