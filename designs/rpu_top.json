@@ -20,7 +20,6 @@
   "rtl/slice/rpu_transpose.sv",
   "rtl/slice/rpu_transpose_half.sv",
   "rtl/top/rpu_async_fifo.sv",
-  "rtl/top/rpu_config_repeater.sv",
   "rtl/top/rpu_dealer.sv",
   "rtl/top/rpu_decoder.sv",
   "rtl/top/rpu_fetcher.sv",

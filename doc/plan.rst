@@ -228,9 +228,8 @@ Reset copies
 
 Each spine stage registers the core reset into ``slice_rst_n``, which resets
 the stage's own flip-flops and its slice. The reset reaches the stages through
-two repeater flip-flops (``rpu_reset_repeater``), one beside the synchronizer
-and one for each stage, which the placer puts half way to it, so no reset wire
-crosses the die in one cycle. The repeaters are kept as modules in synthesis,
+two repeater flip-flops (``rpu_reset_repeater``), a root and one for each
+stage, so that no reset wire needs to cross the die in one cycle. The repeaters are kept as modules in synthesis,
 so that they are not merged. Each merge, dealer and fetcher registers a copy of
 its own, so the reset fans out locally. These units leave reset one cycle after
 the decoder and job control, and the spine stages and slices three cycles
@@ -239,15 +238,18 @@ configuration access needs a command word, which first crosses the command
 FIFO's pointer synchronizers.
 
 Job control's configuration broadcast (``cfg_*``) is registered once more
-for all slices alike, so every slice still sees it in the same cycle. One
-repeater (``rpu_config_repeater``) serves the west half of the slices and
-one the east half, so that each can stand near its own stages. They are kept
-as modules in synthesis, because their inputs are equal.
+for all slices alike, so every slice still sees it in the same cycle. The
+repeater is meant to stand near the middle of the spine, but the placer puts
+it beside job control, because its wire length is the same anywhere inside
+the span of its loads (``top-place-4``). Fences at planned points did move
+the repeaters, but made the rest of the placement worse (``top-place-5``,
+``top-place-6``), so the repeaters are not fenced yet.
 
-The read-back OR registers the OR of each row's two far slices once, half way
-along the row, so slices 2, 3, 6 and 7 answer a read one cycle later than the
+The read-back OR registers the OR of each row's two far slices once on its
+way west, so slices 2, 3, 6 and 7 answer a read one cycle later than the
 others. The decoder waits for ``rb_valid``, so the extra cycle needs no other
 change.
+
 The FIFOs, the decoder, the response packer and job control keep the
 synchronizer outputs, because the cross-domain reset of finding DR-8 in the
 Jollytail-RPU design review depends on their timing.

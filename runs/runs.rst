@@ -200,3 +200,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 95,599 placed
+   * - top-place-6
+     - rpu_top
+     - detailed placement with the hop fences only, 4 threads
+     - -664.3
+     - -320,468
+     - -
+     - -
+     - -
+     - -
+     - 2,472 failing endpoints

@@ -1,7 +1,7 @@
 Top placement, fourth run
 =========================
 
-Run ``top-place-4`` took the top RTL of commit ``9dca2ba`` through synthesis,
+Run ``top-place-4`` took the top RTL of commit ``83ebc52`` through synthesis,
 placement and the top's own clock tree, with the routed slice's views
 (``slice-route-1``). The RTL changes answer the two worst paths of
 ``top-place-3``:

@@ -30,13 +30,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 937.5
 # configuration and reset registers into one flop that serves the whole die.
 # The names are those that the slang frontend gives each stage instance.
 # The merges' lanes are kept for the same reason, each with its copy of the
-# line select, and so are the spine's reset and configuration repeaters.
+# line select, and so are the spine's reset repeaters.
 export SYNTH_KEEP_MODULES = $(foreach index,0 1 2 3 4 5 6 7,rpu_spine_stage$$rpu_top.u_spine_$(index)) \
 	$(foreach port,0 1,$(foreach lane,0 1 2 3 4 5 6 7,rpu_merge_lane$$rpu_top.u_merge_$(port).gen_lane[$(lane)].u_lane) \
 	rpu_merge_lane$$rpu_top.u_merge_$(port).u_cursor_lane) \
 	rpu_reset_repeater$$rpu_top.u_spine_reset_root \
-	$(foreach index,0 1 2 3 4 5 6 7,rpu_reset_repeater$$rpu_top.gen_spine_reset[$(index)].u_repeater) \
-	$(foreach half,0 1,rpu_config_repeater$$rpu_top.gen_config_repeat[$(half)].u_repeater)
+	$(foreach index,0 1 2 3 4 5 6 7,rpu_reset_repeater$$rpu_top.gen_spine_reset[$(index)].u_repeater)
 export TOP_STAGE_PREFIX = u_spine_
 
 # Floorplan

@@ -201,10 +201,10 @@ module rpu_top (
   logic [7:0]          slice_busy;
   logic [7:0]          spine_busy;
   logic [7:0]          slice_rst_n;
-  logic [1:0][3:0]     cfg_select_repeat;
-  logic [1:0]          cfg_write_repeat_n;
-  logic [1:0][15:0]    cfg_addr_repeat_n;
-  logic [1:0][63:0]    cfg_wdata_repeat_n;
+  logic [7:0]          cfg_select_repeat;
+  logic                cfg_write_repeat_n;
+  logic [15:0]         cfg_addr_repeat_n;
+  logic [63:0]         cfg_wdata_repeat_n;
   logic                spine_reset_root_n;
   logic [7:0]          spine_reset_n;
   logic [7:0][7:0]     slice_scan_out;
@@ -564,23 +564,21 @@ module rpu_top (
   assign m1_axi_wlast = 1'b1;
 
   // Repeat the configuration broadcast once for all slices alike, so that
-  // every slice still sees it in the same cycle. One repeater serves the
-  // west half (slices 0, 1, 4 and 5) and one the east half, so that the
-  // placer can put each near its own stages, and no broadcast wire spans the
+  // every slice still sees it in the same cycle. The placer puts the
+  // repeater near the middle of the spine, and no broadcast wire spans the
   // die in one cycle.
-  for (genvar half = 0; half < 2; half++) begin : gen_config_repeat
-    rpu_config_repeater u_repeater (
-      .clk       (core_clk),
-      .reset_n   (core_reset_n),
-      .select    ({cfg_select[4 + 2*half +: 2], cfg_select[2*half +: 2]}),
-      .write_n   (cfg_write_n),
-      .addr_n    (cfg_addr_n),
-      .wdata_n   (cfg_wdata_n),
-      .select_q  (cfg_select_repeat[half]),
-      .write_q_n (cfg_write_repeat_n[half]),
-      .addr_q_n  (cfg_addr_repeat_n[half]),
-      .wdata_q_n (cfg_wdata_repeat_n[half])
-    );
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      cfg_select_repeat <= 8'd0;
+    end else begin
+      cfg_select_repeat <= cfg_select;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    cfg_write_repeat_n <= cfg_write_n;
+    cfg_addr_repeat_n <= cfg_addr_n;
+    cfg_wdata_repeat_n <= cfg_wdata_n;
   end
 
   // Carry the core reset to the spine stages in two registered hops. The
@@ -628,10 +626,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[0]),
     .merge_fl_last_n   (merge_fl_last_n[0]),
     .merge_fl_credit   (merge_fl_credit[0]),
-    .cfg_valid         (cfg_select_repeat[0][0]),
-    .cfg_write_n       (cfg_write_repeat_n[0]),
-    .cfg_addr_n        (cfg_addr_repeat_n[0]),
-    .cfg_wdata_n       (cfg_wdata_repeat_n[0]),
+    .cfg_valid         (cfg_select_repeat[0]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[0]),
     .slice_cfg_write   (slice_cfg_write[0]),
     .slice_cfg_addr    (slice_cfg_addr[0]),
@@ -670,10 +668,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[1]),
     .merge_fl_last_n   (merge_fl_last_n[1]),
     .merge_fl_credit   (merge_fl_credit[1]),
-    .cfg_valid         (cfg_select_repeat[0][1]),
-    .cfg_write_n       (cfg_write_repeat_n[0]),
-    .cfg_addr_n        (cfg_addr_repeat_n[0]),
-    .cfg_wdata_n       (cfg_wdata_repeat_n[0]),
+    .cfg_valid         (cfg_select_repeat[1]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[1]),
     .slice_cfg_write   (slice_cfg_write[1]),
     .slice_cfg_addr    (slice_cfg_addr[1]),
@@ -712,10 +710,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[2]),
     .merge_fl_last_n   (merge_fl_last_n[2]),
     .merge_fl_credit   (merge_fl_credit[2]),
-    .cfg_valid         (cfg_select_repeat[1][0]),
-    .cfg_write_n       (cfg_write_repeat_n[1]),
-    .cfg_addr_n        (cfg_addr_repeat_n[1]),
-    .cfg_wdata_n       (cfg_wdata_repeat_n[1]),
+    .cfg_valid         (cfg_select_repeat[2]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[2]),
     .slice_cfg_write   (slice_cfg_write[2]),
     .slice_cfg_addr    (slice_cfg_addr[2]),
@@ -754,10 +752,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[3]),
     .merge_fl_last_n   (merge_fl_last_n[3]),
     .merge_fl_credit   (merge_fl_credit[3]),
-    .cfg_valid         (cfg_select_repeat[1][1]),
-    .cfg_write_n       (cfg_write_repeat_n[1]),
-    .cfg_addr_n        (cfg_addr_repeat_n[1]),
-    .cfg_wdata_n       (cfg_wdata_repeat_n[1]),
+    .cfg_valid         (cfg_select_repeat[3]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[3]),
     .slice_cfg_write   (slice_cfg_write[3]),
     .slice_cfg_addr    (slice_cfg_addr[3]),
@@ -796,10 +794,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[4]),
     .merge_fl_last_n   (merge_fl_last_n[4]),
     .merge_fl_credit   (merge_fl_credit[4]),
-    .cfg_valid         (cfg_select_repeat[0][2]),
-    .cfg_write_n       (cfg_write_repeat_n[0]),
-    .cfg_addr_n        (cfg_addr_repeat_n[0]),
-    .cfg_wdata_n       (cfg_wdata_repeat_n[0]),
+    .cfg_valid         (cfg_select_repeat[4]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[4]),
     .slice_cfg_write   (slice_cfg_write[4]),
     .slice_cfg_addr    (slice_cfg_addr[4]),
@@ -838,10 +836,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[5]),
     .merge_fl_last_n   (merge_fl_last_n[5]),
     .merge_fl_credit   (merge_fl_credit[5]),
-    .cfg_valid         (cfg_select_repeat[0][3]),
-    .cfg_write_n       (cfg_write_repeat_n[0]),
-    .cfg_addr_n        (cfg_addr_repeat_n[0]),
-    .cfg_wdata_n       (cfg_wdata_repeat_n[0]),
+    .cfg_valid         (cfg_select_repeat[5]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[5]),
     .slice_cfg_write   (slice_cfg_write[5]),
     .slice_cfg_addr    (slice_cfg_addr[5]),
@@ -880,10 +878,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[6]),
     .merge_fl_last_n   (merge_fl_last_n[6]),
     .merge_fl_credit   (merge_fl_credit[6]),
-    .cfg_valid         (cfg_select_repeat[1][2]),
-    .cfg_write_n       (cfg_write_repeat_n[1]),
-    .cfg_addr_n        (cfg_addr_repeat_n[1]),
-    .cfg_wdata_n       (cfg_wdata_repeat_n[1]),
+    .cfg_valid         (cfg_select_repeat[6]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[6]),
     .slice_cfg_write   (slice_cfg_write[6]),
     .slice_cfg_addr    (slice_cfg_addr[6]),
@@ -922,10 +920,10 @@ module rpu_top (
     .merge_fl_strb_n   (merge_fl_strb_n[7]),
     .merge_fl_last_n   (merge_fl_last_n[7]),
     .merge_fl_credit   (merge_fl_credit[7]),
-    .cfg_valid         (cfg_select_repeat[1][3]),
-    .cfg_write_n       (cfg_write_repeat_n[1]),
-    .cfg_addr_n        (cfg_addr_repeat_n[1]),
-    .cfg_wdata_n       (cfg_wdata_repeat_n[1]),
+    .cfg_valid         (cfg_select_repeat[7]),
+    .cfg_write_n       (cfg_write_repeat_n),
+    .cfg_addr_n        (cfg_addr_repeat_n),
+    .cfg_wdata_n       (cfg_wdata_repeat_n),
     .slice_cfg_valid   (slice_cfg_valid[7]),
     .slice_cfg_write   (slice_cfg_write[7]),
     .slice_cfg_addr    (slice_cfg_addr[7]),
