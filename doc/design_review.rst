@@ -50,8 +50,9 @@ Findings of the first review
      - serious
      - Two-entry skid buffer on each R channel and RREADY from a register.
      - run ``backpressure``; placed top timing ``top-place-3`` (the AXI
-       R inputs reach only the skid entries' gates, worst R path +7.5 ps);
-       top sign-off timing not yet run
+       R inputs reach only the skid entries' gates, worst R path +7.5 ps)
+       and ``top-place-4`` (no path from an AXI input among the failing
+       groups); top sign-off timing not yet run
    * - DR-5
      - From the west edge the farthest slice pin is about 1,035 um away,
        so insertion reaches 590 to 720 ps.
@@ -59,16 +60,20 @@ Findings of the first review
      - ``core_clk`` enters at the north edge between columns 1 and 2, and
        every tree level uses double width and LVT or SLVT buffers.
      - slice tree ``slice-cts-2`` and the slice's sign-off ``clocks``
-       check (``slice-signoff-1``); top tree trial in
-       ``flow/rpu_top/clock_tree.tcl`` (692 ps with the placed slice's
-       views, over the cap); the flat insertion and skew script has not run
-       on a routed top
+       check (``slice-signoff-1``); the top's own tree on ``top-place-4``
+       and ``top-place-5`` reached the slice pins at 496 to 553 ps and the
+       top's registers at up to 830 ps at SS, over the cap, because the
+       gated trees on the west edge set the target (runs/top-place-5.rst);
+       the flat insertion and skew script has not run on a routed top
    * - DR-6
      - The spine's west end carries about 4,930 signals, more than a 170 um
        spine can take on M4 and M6.
      - serious
      - A 200 um spine, and the read-back ORed along each row.
-     - top global route overflow ``top-place-1``: none in the spine
+     - top global route overflow ``top-place-1``: none in the spine;
+       ``top-place-5``: none in the spine, 930 edges over slice 0 on two
+       nets whose repeaters stand in the west strip and in a column
+       channel
    * - DR-7
      - A 100 um bump pitch gives about 3% drop at the top alone.
      - serious
@@ -96,8 +101,9 @@ Findings of the first review
      - serious
      - Each handshake output is gated by its own domain's reset pin, as a
        bounded asynchronous path.
-     - bench assertion in every run, four-state reset simulation (not yet
-       written)
+     - bench assertion in every run; the four-state reset simulation
+       (``make four-state``) passed on both placed levels and the routed
+       slice of earlier runs
    * - DR-11
      - The top's cell estimate leaves out about 12,700 spine repeaters.
      - minor

@@ -55,6 +55,24 @@ to 825.3 ps at SS, 230 ps over the 595 ps cap. A branch of its own for the
 west strip, or gates placed at the root of that branch, is the next step for
 the tree.
 
-This run went on through routing as the first full pass of the top, because
-no better placement could be made and routed in the time left. The band stays
-in the flow for that reason, and is the first thing to change.
+The run went on to the global route, which is where the spine's overflow
+(DR-6) is judged. It left 930 overflowing edges after 20 congestion
+iterations, all on two nets: repeaters in the west strip (x = 55 um) and in
+the 12 um channel between slices 0 and 1 (x = 328 um), at y = 457 to 504 um,
+joined straight across slice 0. The slices block M1 to M6, and M7 runs
+vertically only, so no horizontal track exists there (926 edges on M2, 4 on
+M6). The spine itself has no overflow. The layers carry 40.1% of their
+capacity on M2, 30.3% on M4, 8.1% on M6 and 0.07% on M7, so the router puts
+the long spine links on M2 to M4 rather than on M6 as the plan assumes::
+
+   Layer   Resource   Demand    Usage   Overflow
+   M2       7261479  2911643   40.10%        926
+   M4       7211036  2184540   30.29%          0
+   M6       4792947   389434    8.13%          4
+   M7       4405138     3066    0.07%          0
+
+The repair after the global route was stopped, and detailed routing was not
+started, because timing is far from met (-652.8 ps after the tree) and the
+floorplan is being replaced. Repeaters must be kept out of the channels
+beside the north and south rows, except for the clock trunk's channel, so
+that such nets go round through the spine.

@@ -46,20 +46,20 @@ those views are typical only.
 | Mutants (30 drawn, 20 control) | 85% and 70% caught | top 28 of 30 and 20 of 20, slice 30 of 30 and 17 of 20 | `signoff --only mutants` |
 | Protocol models | no error, weak variants fail | passed | `make model` |
 | Slice cells | locked planned size 56,000 (1.5 times allowed) | 45,128 synthesized | `slice-signoff-2` (size) |
-| Top cells | locked planned size 34,000 (1.5 times allowed) | 49,626 synthesized | `top-synth-3` |
+| Top cells | locked planned size 34,000 (1.5 times allowed) | 49,295 synthesized | `top-place-4` |
 | Slice setup slack at SS, placed | no worse than -47 ps | +0.04 ps | `slice-place-1` |
-| Top setup slack at SS, placed | no worse than -47 ps | -557.8 ps (missed) | `top-place-3` |
+| Top setup slack at SS, placed | no worse than -47 ps | -419.0 ps (missed) | `top-place-4` |
 | Slice setup and hold, routed, SS and FF | no miss | setup -24.0 ps (one gate enable), hold -7.0 ps (6 endpoints) | `slice-signoff-1` |
 | Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean | `slice-signoff-2` |
 | Slice utilization | 46% (own tolerance 2 points) | 44.48% routed | `make check-utilization` on `slice-route-1` |
 | Channels between slices | at most 12 um | 11.934 um | `make check-channels` on `top-place-1` |
-| Spine global route overflow | none | 0 in the spine, 10,189 on M2 over slices 0 and 4 | `top-place-1` |
+| Spine global route overflow | none | 0 in the spine; 930 edges over slice 0 on two nets with repeaters in a column channel | `top-place-5` (global route) |
 | Slice clock insertion, skew | about 230 ps, 40 ps (plan) | registers at 240 to 295 ps at SS (spread 55 ps), 151 to 206 ps at FF | `slice-signoff-1` |
-| Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | open (top not routed; trial tree 692 ps at SS) | `flow/rpu_top/clock_tree.tcl` trial |
+| Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | open (top not routed); the top's tree reaches its registers at 687 to 790 ps at SS (skew 102 ps), estimated | `top-place-4` (tree) |
 | SLVT share | at most 35% | slice 5.84% routed, top 11.50% placed, overall 6.86% | `make check-slvt` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33%, top open | `slice-signoff-1` |
-| Scan shift, every chain | shifts its length | passes on both levels (placed) and on the routed slice | `make scan-shift` |
-| Four-state reset | no control output unknown | passes on both levels (placed) and on the routed slice | `make four-state` |
+| Scan shift, every chain | shifts its length | passes on the placed slice of the current constraints and the placed top of the current RTL | `make scan-shift` on `slice-place-2`, `top-place-4` |
+| Four-state reset | no control output unknown | passes on the same databases | `make four-state` on `slice-place-2`, `top-place-4` |
 | Flat timing across the levels | clean | open (needs the routed top) | `make check-flat-timing` |
 
 ## Status
