@@ -16,7 +16,7 @@ placement and the top's own clock tree, with the routed slice's views
 =========================== ============== ==============
 Figure                      top-place-3    top-place-4
 =========================== ============== ==============
-Synthesized cells           49,626         49,295
+Synthesized cells           49,626         49,724
 Placed cells (no taps)      84,008         82,679
 Worst setup slack, SS       -557.8 ps      -419.0 ps
 Total negative slack, SS    -253,685 ps    -162,009 ps
@@ -53,3 +53,10 @@ cap, which stays open.
 
 Not checked here: routing and every sign-off check after placement. The run's
 route stage was not reached, because the next commit changed the floorplan.
+
+.. image:: rpu_top_place4.png
+
+The picture (``flow/rpu_top/image.tcl``) shows the merges' line buffers as
+the two dense bands along the spine's edges between x = 150 and 610 um, the
+west strip's AXI head, and single repeaters in the column channels of both
+rows.

@@ -18,7 +18,7 @@ aligned to whole sites and rows.
 =========================== ============== ==============
 Figure                      top-place-4    top-place-5
 =========================== ============== ==============
-Synthesized cells           49,295         49,962
+Synthesized cells           49,724         49,962
 Placed cells (no taps)      82,679         95,599
 Worst setup slack, SS       -419.0 ps      -1,141.8 ps
 Total negative slack, SS    -162,009 ps    -479,126 ps

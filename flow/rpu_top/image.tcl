@@ -22,9 +22,12 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::fit
 
-# Draw the die at half a micron a pixel
+# Draw the die at half a micron a pixel, and a small copy at two microns
 set die [[ord::get_db_block] getDieArea]
 set area [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $dbu}]
 file mkdir [file dirname $::env(TOP_IMAGE)]
 save_image -area $area -resolution 0.5 $::env(TOP_IMAGE)
 puts "image: wrote $::env(TOP_IMAGE)"
+set small [file rootname $::env(TOP_IMAGE)]_small.png
+save_image -area $area -resolution 2.0 $small
+puts "image: wrote $small"

@@ -14,10 +14,10 @@ that the top places eight times around a spine. Each slice holds eight
 The routed slice (run `slice-route-1`, runs/rpu_slice_routed.png): eight line
 banks in four pairs facing their 18 um channels along the outer edge, the
 cursor memory at the east end, and the logic band with every port on the edge
-that faces the spine. The placed top of `top-place-1` is in
-runs/rpu_top_placed.png: the north
-row of slices (R0) and the south row (MX) flank the spine, with the AXI head in
-the west strip.
+that faces the spine. The placed top of `top-place-4` is in
+runs/rpu_top_place4.png (runs/rpu_top_place4_small.png at a quarter of the
+size): the north row of slices (R0) and the south row (MX) flank the spine,
+with the AXI head in the west strip.
 
 ## Documents
 
@@ -46,7 +46,7 @@ those views are typical only.
 | Mutants (30 drawn, 20 control) | 85% and 70% caught | top 28 of 30 and 20 of 20, slice 30 of 30 and 17 of 20 | `signoff --only mutants` |
 | Protocol models | no error, weak variants fail | passed | `make model` |
 | Slice cells | locked planned size 56,000 (1.5 times allowed) | 45,128 synthesized | `slice-signoff-2` (size) |
-| Top cells | locked planned size 34,000 (1.5 times allowed) | 49,295 synthesized | `top-place-4` |
+| Top cells | locked planned size 34,000 (1.5 times allowed) | 49,724 synthesized | `top-place-4` |
 | Slice setup slack at SS, placed | no worse than -47 ps | +0.04 ps | `slice-place-1` |
 | Top setup slack at SS, placed | no worse than -47 ps | -419.0 ps (missed) | `top-place-4` |
 | Slice setup and hold, routed, SS and FF | no miss | setup -24.0 ps (one gate enable), hold -7.0 ps (6 endpoints) | `slice-signoff-1` |
@@ -66,22 +66,38 @@ those views are typical only.
 
 The design is not signed off. The slice is routed, has GDS and has been
 through the full `signoff run` (`slice-signoff-1`, `slice-signoff-2`): 25
-checks pass, and slack and electrical stand open in signoff/pending. The top is placed with the slice's placed views and misses
-timing by 557.8 ps; its clock tree, routing and GDS are the next work. The
-RTL is not frozen, because the top's timing still calls for RTL changes.
-What is open now:
+checks pass, and slack and electrical stand open in signoff/pending. The
+slice is now being rebuilt with a smaller outside budget on three ports and
+larger repair margins for those two items (`slice-place-2`). The top is
+placed and has its own clock tree, but misses timing by 419.0 ps after
+placement and 582.1 ps after the tree (`top-place-4`), so it is not routed,
+and it has not been through `signoff run`. The RTL is not frozen, because the
+top's timing still calls for RTL changes. What is open now:
 
-- The placed top misses setup by 557.8 ps at SS (`top-place-3`). The worst
-  paths run from the reset synchronizer across the die to the far spine
-  stages' reset copies, and from `m0_axi_wready` to the merge lanes' select
-  copies, whose logic sits far from the AXI pins (runs/top-place-2.rst).
-- The slice misses setup by 24 ps at the root clock gate's enable, which
-  `col_valid` reaches after the slice's 375 ps input budget while the gate's
-  clock arrives at the root of the tree. Giving `rst_n`, `col_valid` and
-  `fl_credit` a smaller input budget (their spine registers stand beside the
-  slice) needs a full slice rebuild and is not done. Hold misses by 7 ps at
-  `cfg_wdata[13]`, and 15 pins are at most 4.5 ps over the 320 ps slew
-  limit; an ECO stage on the routed slice is not written yet.
+- The placed top misses setup by 419.0 ps at SS (`top-place-4`). The merges'
+  AW and W registers sit 360 um from their pins on the west edge, and the
+  configuration broadcast, the read-back and the dealers' staging registers
+  cross the die in one cycle. The RTL now registers the reset, the
+  configuration broadcast, the far read-back and the far `busy` bits on their
+  way, and the merge picks its next line without waiting for AWREADY and
+  WREADY, but the placer puts the repeaters beside their sources. Fences for
+  the repeaters and a band for the AW and W registers made the placement
+  worse (`top-place-5`, `top-place-6`), so the top needs a floorplan that
+  places the merge and dealer datapaths by design (runs/top-place-6.rst).
+- The global route of `top-place-5` found no overflow in the spine, but 930
+  edges over slice 0 on two nets whose repeaters stood in a column channel,
+  and it put the long spine links on M2 to M4 (M6 carries 8%), not on M6 as
+  the plan assumes.
+- The top's clock tree reaches its registers at up to 790 ps at SS, against
+  the 595 ps cap. The gated trees of the merges and dealers set the target,
+  and every other branch, the slice pins too, is padded up to it
+  (runs/top-place-5.rst).
+- A scripted ECO round on the routed slice (67 hold buffers, 11 slew
+  repeaters, three gates moved toward the root clock gate) repaired the
+  slice's three misses on estimated parasitics, but its detailed route ended
+  with 94 violations, mostly clock nets against the supply rails near the
+  clock root. The round is not part of the flow, and the slice is rebuilt
+  with repair margins instead. The flow has no ECO stage yet.
 - The slice's registers are clocked 240 to 295 ps after its pin at SS, up to
   65 ps over the plan's 230 ps, and spread over 55 ps against the plan's 40 ps.
 - `PARTITIONS` stays at 256. At the first synthesis 128 partitions came nearer
