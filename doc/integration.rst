@@ -25,13 +25,18 @@ SS     240.2 ps  255.5 ps  295.1 ps  54.9 ps
 FF     150.9 ps  164.3 ps  205.7 ps  54.8 ps
 ====== ========= ========= ========= ========
 
+The slice was rebuilt since (``slice-route-2``). Its sign-off run
+``slice-signoff-3`` reads the registers at the slice's ports at a mean of
+268.8 ps at SS and 173.6 ps at FF, all within 38.3 ps of that mean. The table
+above has not been measured again on the rebuild.
+
 The slice's clock pin loads the top's tree with 16.6 fF at SS (the slice's
-Liberty view, written from the routed slice). The top's tree is not built on
-the current placement, so the figure from the top pin is open. A first trial
-of the top's tree on an earlier placement, with the placed slice's views,
-reached the slice pins at 374 ps and the top's registers at up to 692 ps at
-SS, over the cap. The flat insertion and skew check (``make
-check-clock-insertion``) has not run on a routed top.
+Liberty view, written from the routed slice of ``slice-route-1``). The top is
+not routed, so the figure from the top pin is open. The top's own tree on the
+placement of ``top-place-4`` reached the slice pins at 496 to 502 ps and the
+top's registers at 687 to 790 ps at SS, with estimated wires, over the cap.
+The flat insertion and skew check (``make check-clock-insertion``) has not
+run on a routed top.
 
 AXI ports
 ---------

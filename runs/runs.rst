@@ -210,3 +210,43 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 2,472 failing endpoints
+   * - slice-place-2
+     - rpu_slice
+     - detailed placement, 250 ps budget on three ports, 5% slew margin
+     - +30.15
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - 45,137 synthesized
+   * - slice-route-2
+     - rpu_slice
+     - tree, detailed route, fill, GDS, 15 ps hold margin
+     - -29.8 (flow report)
+     - -29.8
+     - -
+     - 0
+     - 0 (router)
+     - 44.90% utilization
+     - 50,318
+   * - slice-signoff-3
+     - rpu_slice
+     - full signoff run
+     - -29.8
+     - -29.8
+     - +5.8
+     - -
+     - clean (drc)
+     - 7,753 cells, 11,587 macros
+     - 25 checks pass; slack, electrical open; record failed on the old record
+   * - slice-signoff-4
+     - rpu_slice
+     - full signoff run, --record
+     - see runs/signoff.csv
+     - -
+     - -
+     - -
+     - -
+     - -
+     - records the figures of slice-route-2

@@ -41,23 +41,24 @@ those views are typical only.
 | Throughput, 16 B rows, uniform keys | at least 7.95 rows per cycle | 8.000 | bench `workload` |
 | Throughput, 32 B rows | 4 rows per cycle | 4.010 | bench `rows32` |
 | Flush queue peak, workload | below 32 | 29 | bench `workload` |
-| Bench on the RTL and the netlists | every run passes | 12 of 12 on the RTL; every run on the slice's synthesized and routed netlists | `make bench`, `slice-signoff-2` (gatesim) |
+| Bench on the RTL and the netlists | every run passes | 12 of 12 on the RTL; every run on the slice's synthesized and routed netlists | `make bench`, `slice-signoff-3` (gatesim) |
 | Coverage, lines and branches | 90% at each level | top 100% and 99.6%, slice 100% and 100% | `signoff --only coverage` |
 | Mutants (30 drawn, 20 control) | 85% and 70% caught | top 28 of 30 and 20 of 20, slice 30 of 30 and 17 of 20 | `signoff --only mutants` |
 | Protocol models | no error, weak variants fail | passed | `make model` |
-| Slice cells | locked planned size 56,000 (1.5 times allowed) | 45,128 synthesized | `slice-signoff-2` (size) |
+| Slice cells | locked planned size 56,000 (1.5 times allowed) | 45,128 synthesized | `slice-signoff-3` (size) |
 | Top cells | locked planned size 34,000 (1.5 times allowed) | 49,724 synthesized | `top-place-4` |
-| Slice setup slack at SS, placed | no worse than -47 ps | +0.04 ps | `slice-place-1` |
+| Slice setup slack at SS, placed | no worse than -47 ps | +30.15 ps | `slice-place-2` |
 | Top setup slack at SS, placed | no worse than -47 ps | -419.0 ps (missed) | `top-place-4` |
-| Slice setup and hold, routed, SS and FF | no miss | setup -24.0 ps (one gate enable), hold -7.0 ps (6 endpoints) | `slice-signoff-1` |
-| Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean | `slice-signoff-2` |
-| Slice utilization | 46% (own tolerance 2 points) | 44.48% routed | `make check-utilization` on `slice-route-1` |
+| Slice setup and hold, routed, SS and FF | no miss | setup -29.8 ps (one endpoint), hold met (+5.8 ps) | `slice-signoff-3` |
+| Slice slew, routed | 320 ps at SS | 88 pins over, worst 379.0 ps (scan enable of one bank) | `slice-signoff-3` |
+| Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean | `slice-signoff-3` |
+| Slice utilization | 46% (own tolerance 2 points) | 44.90% routed | `make check-utilization` on `slice-route-2` |
 | Channels between slices | at most 12 um | 11.934 um | `make check-channels` on `top-place-1` |
 | Spine global route overflow | none | 0 in the spine; 930 edges over slice 0 on two nets with repeaters in a column channel | `top-place-5` (global route) |
-| Slice clock insertion, skew | about 230 ps, 40 ps (plan) | registers at 240 to 295 ps at SS (spread 55 ps), 151 to 206 ps at FF | `slice-signoff-1` |
+| Slice clock insertion, skew | about 230 ps, 40 ps (plan) | registers at 240 to 295 ps at SS (spread 55 ps), 151 to 206 ps at FF (`slice-signoff-1`); port registers at a mean of 268.8 ps at SS, within 38.3 ps of it (`slice-signoff-3`) | `slice-signoff-1`, `slice-signoff-3` |
 | Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | open (top not routed); the top's tree reaches its registers at 687 to 790 ps at SS (skew 102 ps), estimated | `top-place-4` (tree) |
-| SLVT share | at most 35% | slice 5.84% routed, top 11.50% placed, overall 6.86% | `make check-slvt` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.33%, top open | `slice-signoff-1` |
+| SLVT share | at most 35% | slice 5.40% routed, top 11.50% placed, overall 6.44% | `make check-slvt` on `slice-route-2`, `top-place-4` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.32%, top open | `slice-signoff-3` |
 | Scan shift, every chain | shifts its length | passes on the placed slice of the current constraints and the placed top of the current RTL | `make scan-shift` on `slice-place-2`, `top-place-4` |
 | Four-state reset | no control output unknown | passes on the same databases | `make four-state` on `slice-place-2`, `top-place-4` |
 | Flat timing across the levels | clean | open (needs the routed top) | `make check-flat-timing` |
@@ -65,10 +66,13 @@ those views are typical only.
 ## Status
 
 The design is not signed off. The slice is routed, has GDS and has been
-through the full `signoff run` (`slice-signoff-1`, `slice-signoff-2`): 25
-checks pass, and slack and electrical stand open in signoff/pending. The
-slice is now being rebuilt with a smaller outside budget on three ports and
-larger repair margins for those two items (`slice-place-2`). The top is
+through the full `signoff run` three times. It was rebuilt with a smaller
+outside budget on three ports and larger repair margins (runs/slice-route-2.rst),
+which cleared the enable path, the input ports' hold and the reset fan-out's
+slew. In its last run (`slice-signoff-4`, which also records the figures in
+runs/signoff.csv) 25 checks pass, and slack (-29.8 ps at one endpoint) and
+electrical (88 scan enable pins over the slew limit) stand open in
+signoff/pending. The top is
 placed and has its own clock tree, but misses timing by 419.0 ps after
 placement and 582.1 ps after the tree (`top-place-4`), so it is not routed,
 and it has not been through `signoff run`. The RTL is not frozen, because the
