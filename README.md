@@ -66,7 +66,7 @@ those views are typical only.
 ## Status
 
 The design is not signed off. The slice is routed, has GDS and has been
-through the full `signoff run` three times. It was rebuilt with a smaller
+through the full `signoff run` four times. It was rebuilt with a smaller
 outside budget on three ports and larger repair margins (runs/slice-route-2.rst),
 which cleared the enable path, the input ports' hold and the reset fan-out's
 slew. In its last run (`slice-signoff-4`, which also records the figures in
@@ -75,8 +75,10 @@ electrical (88 scan enable pins over the slew limit) stand open in
 signoff/pending. The top is
 placed and has its own clock tree, but misses timing by 419.0 ps after
 placement and 582.1 ps after the tree (`top-place-4`), so it is not routed,
-and it has not been through `signoff run`. The RTL is not frozen, because the
-top's timing still calls for RTL changes. What is open now:
+and it has not been through `signoff run`. Its runs read the views of the
+first slice build, so the next `make top-place` rebuilds it on the views of
+`slice-route-2`. The RTL is not frozen, because the top's timing still calls
+for RTL changes. What is open now:
 
 - The placed top misses setup by 419.0 ps at SS (`top-place-4`). The merges'
   AW and W registers sit 360 um from their pins on the west edge, and the
