@@ -250,3 +250,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - records the figures of slice-route-2
+   * - top-place-7
+     - rpu_top
+     - detailed placement on the rebuilt slice's views
+     - -398.1
+     - -200,883
+     - +6.6
+     - -
+     - -
+     - -
+     - 82,591 placed

@@ -48,7 +48,7 @@ those views are typical only.
 | Slice cells | locked planned size 56,000 (1.5 times allowed) | 45,128 synthesized | `slice-signoff-3` (size) |
 | Top cells | locked planned size 34,000 (1.5 times allowed) | 49,724 synthesized | `top-place-4` |
 | Slice setup slack at SS, placed | no worse than -47 ps | +30.15 ps | `slice-place-2` |
-| Top setup slack at SS, placed | no worse than -47 ps | -419.0 ps (missed) | `top-place-4` |
+| Top setup slack at SS, placed | no worse than -47 ps | -398.1 ps (missed) | `top-place-7` |
 | Slice setup and hold, routed, SS and FF | no miss | setup -29.8 ps (one endpoint), hold met (+5.8 ps) | `slice-signoff-3` |
 | Slice slew, routed | 320 ps at SS | 88 pins over, worst 379.0 ps (scan enable of one bank) | `slice-signoff-3` |
 | Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean | `slice-signoff-3` |
