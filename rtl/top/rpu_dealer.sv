@@ -24,16 +24,18 @@ module rpu_dealer (
 
   logic              local_reset_n;
 
-  logic [1:0][511:0] entry_data;
-  logic [1:0][1:0]   entry_slice;
-  logic              write_pointer_q;
-  logic              read_pointer_q;
+  logic [511:0]      head_data;
+  logic [1:0]        head_slice;
+  logic [511:0]      spare_data;
+  logic [1:0]        spare_slice;
   logic [1:0]        count_q;
   logic [1:0]        count_next;
   logic              capture;
+  logic              head_load;
+  logic              spare_load;
+  logic              head_clk;
+  logic              spare_clk;
 
-  logic [511:0]      head_data;
-  logic [1:0]        head_slice;
   logic [3:0]        can_load;
   logic [3:0]        has_credit;
   logic              move;
@@ -51,31 +53,36 @@ module rpu_dealer (
     local_reset_n <= reset_n;
   end
 
-  // Capture R beats into the skid buffer
+  // Capture R beats into the skid buffer. The head entry always holds the
+  // oldest beat, so the staging registers read it from flops and no entry
+  // select fans out across the spine. The spare entry moves up behind it.
   assign capture = rvalid & rready;
+  assign head_load = (capture & ((count_q == 2'd0) | ((count_q == 2'd1) & move)))
+                   | (move & (count_q == 2'd2));
+  assign spare_load = capture & (count_q == 2'd1) & ~move;
 
-  for (genvar e = 0; e < 2; e++) begin : gen_entry
-    logic         entry_load;
-    logic         entry_clk;
-    logic [511:0] data_q;
-    logic [1:0]   slice_q;
+  rpu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .scan_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    assign entry_load = capture & (write_pointer_q == 1'(e));
+  rpu_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .scan_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
 
-    rpu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_load),
-      .scan_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  always_ff @(posedge head_clk) begin
+    head_data <= count_q[1] ? spare_data : rdata;
+    head_slice <= count_q[1] ? spare_slice : rid;
+  end
 
-    always_ff @(posedge entry_clk) begin
-      data_q <= rdata;
-      slice_q <= rid;
-    end
-
-    assign entry_data[e] = data_q;
-    assign entry_slice[e] = slice_q;
+  always_ff @(posedge spare_clk) begin
+    spare_data <= rdata;
+    spare_slice <= rid;
   end
 
   always_ff @(posedge clk) begin
@@ -85,8 +92,6 @@ module rpu_dealer (
   end
 
   // Move the head beat to its slice
-  assign head_data = entry_data[read_pointer_q];
-  assign head_slice = entry_slice[read_pointer_q];
   assign move = (count_q != 2'd0) & can_load[head_slice] & has_credit[head_slice];
 
   // RREADY stays high only while a beat taken next cycle has room.
@@ -94,13 +99,9 @@ module rpu_dealer (
 
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
-      write_pointer_q <= 1'b0;
-      read_pointer_q <= 1'b0;
       count_q <= 2'd0;
       rready <= 1'b0;
     end else begin
-      write_pointer_q <= write_pointer_q ^ capture;
-      read_pointer_q <= read_pointer_q ^ move;
       count_q <= count_next;
       rready <= ~count_next[1];
     end
@@ -115,7 +116,7 @@ module rpu_dealer (
   // Send each staged beat as two column beats
   for (genvar i = 0; i < 4; i++) begin : gen_slice
     logic move_here;
-    logic show_high;
+    logic show_high_q;
 
     assign move_here = move & (head_slice == 2'(i));
     assign can_load[i] = ~stage_valid_q[i] | stage_upper_q[i];
@@ -132,12 +133,15 @@ module rpu_dealer (
     end
 
     // The low half goes out first and then takes the high half. An idle
-    // slice takes the head's low half whether it moves or not, so that the
-    // select comes from flops.
-    assign show_high = stage_valid_q[i] & ~stage_upper_q[i];
+    // slice takes the head's low half whether it moves or not. The select
+    // is a copy of the move, which equals valid and not upper next cycle, so
+    // that it can sit with the staging register by the slice.
+    always_ff @(posedge clk) begin
+      show_high_q <= move_here;
+    end
 
     always_ff @(posedge clk) begin
-      stage_low_q[i] <= show_high ? stage_high_q : head_data[255:0];
+      stage_low_q[i] <= show_high_q ? stage_high_q : head_data[255:0];
     end
 
     always_ff @(posedge clk) begin

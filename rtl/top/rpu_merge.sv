@@ -40,6 +40,7 @@ module rpu_merge #(
   logic [1:0]             pointer_q;
 
   logic [3:0]             current_q;
+  logic [3:0]             sent_q;
   logic [1:0]             current_index;
   logic [3:0]             head_complete;
   logic [3:0]             request;
@@ -72,11 +73,11 @@ module rpu_merge #(
   for (genvar i = 0; i < 4; i++) begin : gen_slice
     logic first_beat;
     logic second_beat;
-    logic send_here;
+    logic sent_here;
 
     assign first_beat = fl_valid[i] & fl_last_n[i];
     assign second_beat = fl_valid[i] & ~fl_last_n[i];
-    assign send_here = load & current_q[i];
+    assign sent_here = sent_q[i];
 
     for (genvar b = 0; b < 2; b++) begin : gen_line
       logic         low_load;
@@ -128,7 +129,7 @@ module rpu_merge #(
         if (!local_reset_n) begin
           complete_q[i][b] <= 1'b0;
         end else begin
-          complete_q[i][b] <= (complete_q[i][b] & ~(send_here & (head_q[i] == 1'(b)))) | high_load;
+          complete_q[i][b] <= (complete_q[i][b] & ~(sent_here & (head_q[i] == 1'(b)))) | high_load;
         end
       end
     end
@@ -141,7 +142,7 @@ module rpu_merge #(
       end else begin
         partial_q[i] <= first_beat | (partial_q[i] & ~second_beat);
         fill_q[i] <= fill_q[i] ^ second_beat;
-        head_q[i] <= head_q[i] ^ send_here;
+        head_q[i] <= head_q[i] ^ sent_here;
       end
     end
 
@@ -152,23 +153,24 @@ module rpu_merge #(
       end else begin
         pending_credit_q[i] <= pending_credit_q[i]
                              - {2'd0, fl_credit[i]}
-                             + {1'b0, send_here, 1'b0};
+                             + {1'b0, sent_here, 1'b0};
       end
     end
 
     assign fl_credit[i] = pending_credit_q[i] != 3'd0;
 
     // Offer a slice's head line, but never the slice that the lanes hold
+    // or the one whose line went out last cycle
     assign head_complete[i] = complete_q[i][head_q[i]];
-    assign request[i] = head_complete[i] & ~current_q[i];
+    assign request[i] = head_complete[i] & ~current_q[i] & ~sent_q[i];
     assign select_slice[i] = {grant[i] & head_q[i], grant[i] & ~head_q[i]};
   end
 
   // Pick the next line for the lanes a cycle ahead, without waiting for the
   // load. The lanes then hold a line of another slice, which may pass a line
   // that stalls on AW or W, since only lines of one slice keep their order.
-  // AWREADY and WREADY thus reach the output registers and the merge state,
-  // and never the line select.
+  // AWREADY and WREADY thus reach only the output registers and a record of
+  // the line sent, which updates the merge state a cycle later.
   rpu_round_robin u_round_robin (
     .request     (request),
     .pointer     (pointer_q),
@@ -234,9 +236,11 @@ module rpu_merge #(
     if (!local_reset_n) begin
       awvalid <= 1'b0;
       wvalid <= 1'b0;
+      sent_q <= 4'd0;
     end else begin
       awvalid <= load | (awvalid & ~awready);
       wvalid <= load | (wvalid & ~wready);
+      sent_q <= load ? current_q : 4'd0;
     end
   end
 
