@@ -173,3 +173,6 @@ slice-final-image: $(slice_stamps)/final.done
 slice-report: $(slice_stamps)/place.done
 	$(slice_orfs) run RUN_SCRIPT=$(abspath flow/rpu_slice/report.tcl) RUN_LOG_NAME_STEM=placed_report \
 		SLICE_PLACED=$(slice_placed) SLICE_PLACED_SDC=$(slice_results)/3_place.sdc SLICE_CONGESTION=1
+
+# ECO round on the routed slice
+include flow/slice_eco.mk

@@ -260,3 +260,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 82,591 placed
+   * - slice-eco-1
+     - rpu_slice
+     - ECO round on slice-route-2, 4 threads; route failed
+     - +13.7 (estimated, before routing)
+     - -
+     - +5.8
+     - 0
+     - 26 (router)
+     - -
+     - 2 cells swapped, 5 buffers added

@@ -1,0 +1,570 @@
+# Slice ECO round
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source_dir $::env(SLICE_ECO_SOURCE)
+set spef_file $source_dir/6_final.spef
+read_db $source_dir/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [flow::block]
+
+# Margins, in ps. Cell swaps between threshold flavours keep every wire, so
+# those paths are timed on the same extraction that sign-off reads. The
+# setup margin covers the rerouted neighbours. The hold margin covers the
+# 4 to 6 ps that flat timing reads worse than the slice alone.
+set setup_margin 10.0
+set hold_margin 10.0
+# A swap must bring a net 5% under its slew limit. A net that is split
+# by new buffers is timed from estimates until it is routed, and the
+# extraction of the routed slice read the scan enable net at 1.77 times
+# its estimate (379 against 214 ps), so split nets aim at half the limit.
+set slew_swap_target 0.95
+set slew_split_target 0.50
+set split_loads 24
+set split_buffer BUFx4f_ASAP7_75t_L
+set fast_flavour SL
+set keep_out_um 3.0
+
+# Worst slack at a corner, in ps
+# This reads the worst path, because sta::worst_slack can go stale after
+# replace_cell (-706 ps for a path that reports +13.7).
+proc eco_worst {side corner} {
+    set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] 0]
+    if {$path eq ""} {
+        return 1e9
+    }
+    return [get_property $path slack]
+}
+
+# Report worst slack and slew at each corner
+proc eco_report {when} {
+    foreach corner $::env(CORNERS) {
+        puts [format "eco: %s: %s setup %.1f ps, hold %.1f ps" $when $corner \
+            [eco_worst max $corner] [eco_worst min $corner]]
+    }
+    puts [format "eco: %s: %d pins over their slew limit, %d over their capacitance limit" $when \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Pins over their slew limit, as pin, limit and slew in ps
+proc eco_slew_violators {file} {
+    report_check_types -max_slew -violators -digits 3 > $file
+    set stream [open $file]
+    set found {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+            if {![dict exists $found $pin]} {
+                dict set found $pin [list $limit $slew]
+            }
+        }
+    }
+    close $stream
+    return $found
+}
+
+# Worst slew on the loads of a net
+proc eco_load_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Fast flavour of a library cell, if the flow may use it
+proc eco_fast_twin {master flavour} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base current] || $current eq $flavour} {
+        return ""
+    }
+    set twin $base$flavour
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $twin]} {
+            return ""
+        }
+    }
+    if {[get_lib_cells -quiet */$twin] eq ""} {
+        return ""
+    }
+    return $twin
+}
+
+# Worst hold slack through the outputs of a cell
+proc eco_hold_through {cell} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Sorted pins of a net
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Read the design as sign-off does
+remove_fillers
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+}
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+eco_report before
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
+set before [dict create]
+foreach corner $::env(CORNERS) {
+    dict set before $corner setup [eco_worst max $corner]
+    dict set before $corner hold [eco_worst min $corner]
+}
+set slew_before [eco_slew_violators $::env(REPORTS_DIR)/eco_slew_before.rpt]
+set worst_slew_before 0.0
+dict for {pin state} $slew_before {
+    set worst_slew_before [expr {max($worst_slew_before, [lindex $state 1])}]
+}
+
+# Note every cell and net
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets_before [$net getName] [eco_net_pins $net]
+    }
+}
+puts "eco: [dict size $cells_before] cells and [dict size $nets_before] signal nets before the changes"
+
+# Repair setup by threshold swaps
+# Each round takes the worst path and swaps the stage with the longest delay
+# (cell and following wire) to the fast flavour. The parasitics stay those
+# of the extraction, since a swap changes no geometry. A swap that leaves
+# less than the hold margin through the cell is undone.
+set swaps {}
+set refused {}
+for {set round 0} {$round < 40} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= $setup_margin} {
+        break
+    }
+    set points [get_property $path points]
+    set best ""
+    set best_delay -1.0
+    for {set index 1} {$index < [llength $points] - 1} {incr index} {
+        set pin [get_property [lindex $points $index] pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {$name in $refused || [eco_fast_twin [get_property $cell ref_name] $fast_flavour] eq ""} {
+            continue
+        }
+        set delay [expr {[get_property [lindex $points [expr {$index + 1}]] arrival] \
+            - [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+        if {$delay > $best_delay} {
+            set best $cell
+            set best_delay $delay
+        }
+    }
+    if {$best eq ""} {
+        puts "eco: no stage left to swap on the path to [get_full_name [get_property $path endpoint]]"
+        break
+    }
+    set name [get_full_name $best]
+    set old_master [get_property $best ref_name]
+    set new_master [eco_fast_twin $old_master $fast_flavour]
+    replace_cell $best $new_master
+    set hold [eco_hold_through $best]
+    if {$hold < $hold_margin} {
+        replace_cell $best $old_master
+        lappend refused $name
+        puts [format "eco: %s kept as %s, hold through it would be %.1f ps" $name $old_master $hold]
+        continue
+    }
+    lappend swaps [list $name $old_master $new_master]
+    puts [format "eco: setup: %s %s to %s (stage %.1f ps), worst setup now %.1f ps, hold through it %.1f ps" \
+        $name $old_master $new_master $best_delay [get_property [lindex [find_timing_paths -path_delay max] 0] slack] $hold]
+}
+
+# Repair slew by threshold swaps of the drivers
+# Nets that a swap can't bring under the target are split further on.
+set slew_limits [dict create]
+dict for {pin state} [eco_slew_violators $::env(REPORTS_DIR)/eco_slew_violators.rpt] {
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    set limit [lindex $state 0]
+    if {![dict exists $slew_limits $net] || $limit < [dict get $slew_limits $net]} {
+        dict set slew_limits $net $limit
+    }
+}
+set split_nets {}
+dict for {net limit} $slew_limits {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        lappend split_nets $net
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set old_master [get_property $cell ref_name]
+    set new_master [eco_fast_twin $old_master $fast_flavour]
+    set old_slew [eco_load_slew [get_nets $net]]
+    if {$new_master ne ""} {
+        replace_cell $cell $new_master
+        set new_slew [eco_load_slew [get_nets $net]]
+        set hold [eco_hold_through $cell]
+        if {$new_slew <= $slew_swap_target * $limit && $hold >= $hold_margin} {
+            lappend swaps [list $name $old_master $new_master]
+            puts [format "eco: slew: %s %s to %s, %s from %.1f to %.1f ps" \
+                $name $old_master $new_master $net $old_slew $new_slew]
+            continue
+        }
+        replace_cell $cell $old_master
+    }
+    lappend split_nets $net
+    puts [format "eco: slew: %s (%.1f ps, %d loads) to be split" $net $old_slew \
+        [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]]]
+}
+eco_report "after the swaps"
+
+# Start the incremental global route
+# The swaps above come first, because they change no net and leave the
+# incremental route nothing to follow.
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
+
+# Keep-out areas
+# The detailed route of an ECO does not converge where new cells crowd the
+# clock roots, whose wires carry double spacing. New cells therefore keep
+# clear of every net with a non-default rule, of the macros and of their
+# pin edges.
+set keep_out [flow::dbu $keep_out_um]
+set keep_out_boxes {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        set box [$net getTermBBox]
+        lappend keep_out_boxes [list [$net getName] [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+            [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend keep_out_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend keep_out_boxes [list "[$inst getName] pins" [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+            [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+    }
+}
+proc eco_kept_out {x y boxes} {
+    foreach box $boxes {
+        lassign $box name x_min y_min x_max y_max
+        if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# Split the remaining slew nets
+# The loads are sorted by height and cut into groups, and each group gets a
+# buffer at the load cell nearest its centre that lies outside the
+# keep-out areas. The extraction is read again after the estimates, so
+# that only the changed nets are estimated.
+set new_buffers {}
+if {[llength $split_nets] > 0} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef_file
+    }
+}
+foreach net $split_nets {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set count [llength $loads]
+    if {$count < 4} {
+        puts "eco: slew: $net has $count loads, too few to split, and stays open"
+        continue
+    }
+    set groups [expr {($count + $split_loads - 1) / $split_loads}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 2 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 1]
+            incr sum_y [lindex $member 2]
+        }
+        set centre_x [expr {$sum_x / [llength $members]}]
+        set centre_y [expr {$sum_y / [llength $members]}]
+        set spot ""
+        set spot_distance 1e18
+        foreach member $members {
+            lassign $member pin x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$distance < $spot_distance && [eco_kept_out $x $y $keep_out_boxes] eq ""} {
+                set spot [list $x $y]
+                set spot_distance $distance
+            }
+        }
+        if {$spot eq ""} {
+            flow::fail "no load of $net group $group lies outside the keep-out areas"
+        }
+        set buffer_name "eco_slew_${group}_"
+        insert_buffer -buffer_cell $split_buffer -load_pins [lmap member $members {lindex $member 0}] \
+            -location [list [flow::um [lindex $spot 0]] [flow::um [lindex $spot 1]]] \
+            -buffer_name $buffer_name -net_name "eco_slew_${group}_net"
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $members 0 0]] -filter "direction == output"]
+        set buffer [get_full_name [get_cells -of_objects $driver]]
+        lappend new_buffers $buffer
+        set slew [eco_load_slew [get_nets -of_objects $driver]]
+        puts [format "eco: slew: %s drives %d loads of %s from %.2f %.2f um, %.1f ps estimated" $buffer \
+            [llength $members] $net [flow::um [lindex $spot 0]] [flow::um [lindex $spot 1]] $slew]
+        if {$slew > $slew_split_target * [dict get $slew_limits $net]} {
+            flow::fail "$buffer is estimated above [expr {round($slew_split_target * 100)}]% of the slew limit"
+        }
+    }
+    puts [format "eco: slew: %s now %.1f ps estimated" $net [eco_load_slew [get_nets $net]]]
+}
+eco_report "after the repairs (split nets estimated)"
+
+# Legalize only the new cells
+# New cells keep one site free on each side, so that the pins of the cells
+# that they abut keep their access points.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[lindex [dict get $cells_before $name] 1] eq [$inst getLocation]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
+if {[llength $new_buffers] > 0} {
+    set_placement_padding -instances [get_cells $new_buffers] -left 1 -right 1
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Hold the new cells out of the keep-out areas
+foreach name $new_buffers {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set area [eco_kept_out $x $y $keep_out_boxes]
+    if {$area ne ""} {
+        flow::fail "$name was legalized into the keep-out area of $area"
+    }
+    puts [format "eco: %s placed at %.2f %.2f um" $name [flow::um $x] [flow::um $y]]
+}
+
+# List what changed
+set added {}
+set resized {}
+set moved {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cells_before $name]} {
+        lappend added "$name $master"
+        dict set touched $name 1
+        continue
+    }
+    lassign [dict get $cells_before $name] old_master old_location
+    if {$old_master ne $master} {
+        lappend resized "$name $old_master $master"
+    }
+    if {$old_location ne [$inst getLocation]} {
+        lappend moved "$name $master"
+        dict set touched $name 1
+    }
+}
+set removed {}
+dict for {name state} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed "$name [lindex $state 0]"
+    }
+}
+
+# Take the wires off every net whose pins changed or moved
+# A swap between threshold flavours keeps the cell's outline and pins, so
+# the nets of swapped cells keep their wires.
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [eco_net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $touched [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {!$changed} {
+        continue
+    }
+    lappend rerouted $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# Write the change list
+set changes_file $::env(REPORTS_DIR)/eco_changes.txt
+set stream [open $changes_file w]
+foreach {label items} [list added $added resized $resized moved $moved removed $removed rerouted $rerouted] {
+    foreach item $items {
+        puts $stream "$label $item"
+    }
+}
+close $stream
+puts [format "eco: %d cells added, %d swapped or resized, %d moved, %d removed, %d nets to reroute (list in %s)" \
+    [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $rerouted] $changes_file]
+foreach item [concat $added $resized] {
+    puts "eco: changed $item"
+}
+foreach name $rerouted {
+    puts "eco: rerouted $name"
+}
+
+# Route the changed nets
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_args [concat -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt $route_args -verbose 1]
+
+# The router can stop on a pin without an access point (DRT-1231), also on
+# a net that the ECO left alone. That net's wires are taken off too and the
+# route runs again, four times at most.
+set route_log $::env(LOG_DIR)/eco_detailed_route.log
+for {set attempt 1} {1} {incr attempt} {
+    puts "eco: detailed route, attempt $attempt"
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+        break
+    }
+    set stream [open $route_log]
+    set text [read $stream]
+    close $stream
+    set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $text]
+    if {$attempt >= 4 || [llength $pins] == 0} {
+        flow::fail "detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+        set split [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            flow::fail "no cell for the pin $pin without access"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        puts "eco: [$net getName] rerouted for the pin $pin without access"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+set violations [drt::detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+if {![design_is_routed] || $violations > 0 || $antenna_violations > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/6_1_eco-failed.odb
+    flow::fail "the ECO route left $violations violations (eco_route_drc.rpt) and $antenna_violations antenna violations"
+}
+puts "eco: detailed route clean"
+
+# Fill and connect the supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Time the routed result from a fresh extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(OBJECTS_DIR)/6_1_eco.spef
+write_spef $eco_spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_spef
+}
+eco_report after
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
+set slew_after [eco_slew_violators $::env(REPORTS_DIR)/eco_slew_after.rpt]
+set worst_slew_after 0.0
+dict for {pin state} $slew_after {
+    set worst_slew_after [expr {max($worst_slew_after, [lindex $state 1])}]
+}
+
+# Compare before and after
+puts "eco: figure                 before      after"
+set missed {}
+foreach corner $::env(CORNERS) {
+    foreach {check side} {setup max hold min} {
+        set after [eco_worst $side $corner]
+        puts [format "eco: %-5s %-5s slack %9.1f %10.1f ps" $corner $check [dict get $before $corner $check] $after]
+        if {$after < 0} {
+            lappend missed "$check at $corner"
+        }
+    }
+}
+puts [format "eco: pins over slew %9d %10d" [dict size $slew_before] [dict size $slew_after]]
+puts [format "eco: worst slew over %9.1f %10.1f ps" $worst_slew_before $worst_slew_after]
+if {[dict size $slew_after] > 0} {
+    lappend missed "slew on [dict size $slew_after] pins"
+}
+if {[llength $missed] > 0} {
+    flow::fail "the routed ECO still misses [join $missed {, }]"
+}
