@@ -145,11 +145,17 @@ spine stages     One register stage on each slice's column and flush links,
 Skid buffer and RREADY
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every R beat is captured in a two-entry skid buffer. RREADY comes from a
-register that is high only while the buffer holds at most one beat after the
-current cycle's moves, so a beat taken with RREADY high always has room. The
-head beat moves to its slice's staging register when that register is free or
-frees in this cycle and the slice has two credits. So RREADY falls whenever
+Every R beat is captured in a two-entry skid buffer. The head entry always
+holds the oldest beat, and the second entry moves up into it when the head
+moves on, so the staging registers read the head straight from flip-flops and
+no entry select fans out along the spine. RREADY comes from a register that is
+high only while the buffer holds at most one beat after the current cycle's
+moves, so a beat taken with RREADY high always has room. The head beat moves
+to its slice's staging register when that register is free or frees in this
+cycle and the slice has two credits. The credits and staging state of all four
+slices stand beside the skid buffer, and each slice's staging multiplexer is
+selected by a registered copy of its move, which can stand beside the staging
+register near the slice. So RREADY falls whenever
 the head cannot move on, for lack of credit or because the slice's link is
 still busy with the previous beat. No path runs from an AXI input to an AXI
 output in one cycle.
@@ -169,7 +175,8 @@ Registers                       Gates Enable
 =============================== ===== ======================================
 merge line buffers, per half       32 the flush beat for that half
 merge AW and W registers            2 a line is loaded
-dealer skid entries                 4 an R beat is taken into the entry
+dealer skid entries                 4 an R beat is taken into the entry,
+                                      or the second entry moves up
 fetcher request pipeline           10 the stage advances, or the AR output
                                       or its skid entry loads
 command and response FIFO words    16 a write to the entry
@@ -186,12 +193,12 @@ line of one slice, and the next select never names that slice again, so it
 does not wait for the load. When AW or W stalls, the lanes move on to another
 slice's line, which may then leave first. Only lines of one slice must keep
 their order, and the stalled line stays complete in its buffer until it is
-picked again. AWREADY and WREADY therefore reach the AW and W registers and
-the merge's few state flip-flops, which can stand beside the AXI pins, but not
-the select flip-flops beside the lanes. One slice cannot send two lines in
-consecutive cycles, which costs nothing, because each slice fills a line only
-every four cycles. The dealer's staging multiplexer is selected by the slice's
-own state.
+picked again. AWREADY and WREADY therefore reach only the AW and W
+registers, their valid flags and a one-hot record of the slice whose line was
+loaded, all beside the AXI pins. The record updates that slice's line state
+in the next cycle and keeps the slice out of that cycle's select, so no line
+is picked twice. A slice can thus send a line only every third cycle, which
+costs nothing, because each slice fills a line only every four cycles.
 
 The line multiplexer is split into nine lanes: eight of 64 data and 8 strobe
 bits, and one of the 32 cursor bits. Each lane holds its own copy of the
@@ -239,11 +246,11 @@ FIFO's pointer synchronizers.
 
 Job control's configuration broadcast (``cfg_*``) is registered once more
 for all slices alike, so every slice still sees it in the same cycle. The
-repeater is meant to stand near the middle of the spine, but the placer puts
-it beside job control, because its wire length is the same anywhere inside
-the span of its loads (``top-place-4``). Fences at planned points did move
-the repeaters, but made the rest of the placement worse (``top-place-5``,
-``top-place-6``), so the repeaters are not fenced yet.
+repeater is fenced half way along the stages, between columns 1 and 2, and
+the reset repeaters and the far read-back and ``busy`` hops at their own
+points on the spine. Left to the placer, a repeater stands beside its source,
+because its wire length is the same anywhere inside the span of its loads
+(``top-place-4``).
 
 The read-back OR registers the OR of each row's two far slices once on its
 way west, so slices 2, 3, 6 and 7 answer a read one cycle later than the
@@ -315,6 +322,22 @@ M4 and M6 give about 25 usable tracks per um after the grid and the router's
 derating, so the spine needs about 197 um, and 200 um is planned. The global
 route overflow of the top judges it.
 
+The AXI pins of both ports sit on the west edge, ``m0_axi`` north of the
+spine's centre line and ``m1_axi`` south of it. Each merge's AW and W
+registers are fenced in a 14 um band beside their pins, because their output
+budget leaves them less time than the path from the lanes. Each slice's share
+of its dealer's staging registers and of its merge's line buffers is fenced
+half way along its link, the staging registers near the spine's centre line
+and the line buffers near its edge, the north row's in the north half.
+Left to the placer, a register between two far points can sit anywhere on the
+line between them, and one slice's 256 staging bits spread over 500 um.
+
+The column channels beside both rows hold no rows (a row halo of 6 um around
+each slice), because every slice faces the spine and no cell needs a channel.
+Repeaters left in a channel pulled the nets between them straight across a
+slice (``top-place-5``). The clock trunk runs down its channel as bare wire to
+its first buffer at the spine.
+
 Clocks
 ------
 
@@ -323,6 +346,15 @@ The top's tree runs a trunk down that channel to the spine centre, then an
 H-tree to the four column centres and north and south to each slice's clock
 pin in the middle of its port edge. The farthest slice pin is then about 730
 um from the clock pin.
+
+The top's own registers hang on taps of their own. They are grouped in 90 um
+squares, and each square's tap stands at the centre of its registers, reached
+from its column's branch by a run of repeaters along the spine and then
+across. No clock gate drives more than 128 registers: a wider register is
+split by location into groups, each behind its own copy of the gate. Runs
+have one repeater every 200 um, because at 140 um a stage cost 58 to 66 ps,
+mostly the buffer's own delay (``top-place-5``). Every branch is then padded
+up to the latest one, the slice pins counted with the slice's own insertion.
 
 ================================ ========
 Budget at SS                     ps

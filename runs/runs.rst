@@ -270,3 +270,33 @@ FF. A dash means the stage did not produce the figure.
      - 26 (router)
      - -
      - 2 cells swapped, 5 buffers added
+   * - top-place-8
+     - rpu_top
+     - detailed placement legalized, last check failed (AW/W bands overlapped)
+     - -1,048.5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 753 failing endpoints; 50,850 synthesized
+   * - top-place-9
+     - rpu_top
+     - detailed placement, datapath fences
+     - -639.0
+     - -61,737
+     - +11.1
+     - -
+     - -
+     - -
+     - 90,189 placed, 481 failing endpoints
+   * - top-place-10
+     - rpu_top
+     - detailed placement, no buffers kept from timing-driven placement (not kept)
+     - -566.0
+     - -142,184
+     - +8.8
+     - -
+     - -
+     - -
+     - 970 failing endpoints

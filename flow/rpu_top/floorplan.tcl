@@ -29,3 +29,12 @@ dict for {index inst} $slices {
 
 # Fence each slice's spine stage beside its port edge
 source $::env(TOP_FLOW)/stages.tcl
+
+# Fence each merge's AW and W registers beside its pins
+source $::env(TOP_FLOW)/axi_head.tcl
+
+# Fence the die-crossing pipeline hops at their planned points
+source $::env(TOP_FLOW)/hops.tcl
+
+# Fence each slice's staging registers and line buffers half way along its link
+source $::env(TOP_FLOW)/datapath.tcl

@@ -4,6 +4,9 @@ source $::env(FLOW_LIB)/setup.tcl
 
 set block [flow::block]
 
+# Let the repair after placement buffer scan_en
+unset_dont_touch [get_nets scan_en]
+
 # Split the top's scan flops by clock
 set sched_names {}
 foreach cell [all_registers -clock sched_clk -cells] {

@@ -50,10 +50,15 @@ proc place_edge_pin {name edge position} {
   }
 }
 
-# Place AXI managers on the west edge, m0 north of the spine centre line
+# Place AXI managers on the west edge beside the spine, m0 north of its
+# centre line. Pins beside a slice row gave nets whose Steiner route crossed
+# the slice, so their repeaters were legalized up to 95 um off the route, and
+# timing-driven placement stopped on such a net (RSZ-2008) once the column
+# channels had no rows.
 set axi_gap 2.0
-spread [port_names {m0_axi_*}] west [expr {$spine_mid + $axi_gap}] [expr {$die_h - 1.0}]
-spread [port_names {m1_axi_*}] west 1.0 [expr {$spine_mid - $axi_gap}]
+set axi_margin 1.0
+spread [port_names {m0_axi_*}] west [expr {$spine_mid + $axi_gap}] [expr {$::rpu_top::spine_hi - $axi_margin}]
+spread [port_names {m1_axi_*}] west [expr {$::rpu_top::spine_lo + $axi_margin}] [expr {$spine_mid - $axi_gap}]
 place_edge_pin core_rst_n west $spine_mid
 
 # Place the command streams above the west strip
