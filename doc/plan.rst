@@ -332,11 +332,12 @@ and the line buffers near its edge, the north row's in the north half.
 Left to the placer, a register between two far points can sit anywhere on the
 line between them, and one slice's 256 staging bits spread over 500 um.
 
-The column channels beside both rows hold no rows (a row halo of 6 um around
-each slice), because every slice faces the spine and no cell needs a channel.
-Repeaters left in a channel pulled the nets between them straight across a
-slice (``top-place-5``). The clock trunk runs down its channel as bare wire to
-its first buffer at the spine.
+The column channels keep their rows, because the clock trunk needs a
+buffer at the north edge: run down its channel as bare wire, it took 95 ps
+at the port (``top-place-9``). No net needs any other channel, since every
+slice faces the spine and the AXI pins sit beside it. A net whose Steiner
+route crossed a slice had its repeaters legalized into a channel
+(``top-place-5``).
 
 Clocks
 ------

@@ -300,3 +300,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 970 failing endpoints
+   * - top-place-11
+     - rpu_top
+     - detailed placement and the top's tree (channels with rows, spares on the free clock)
+     - -691.2
+     - -62,182
+     - +12.1
+     - -
+     - -
+     - -
+     - 88,856 placed, 386 failing endpoints; insertion 667.4 ps at SS

@@ -57,3 +57,46 @@ broadcast left the failing list, but the placement as a whole came out worse
 (-566.0 ps, total -142,184 ps, 970 failing endpoints, with the dealers'
 staging registers at -497.1 ps and the decoder's response at -566.0 ps), so
 the setting was not kept and the flow stays at ``top-place-9``.
+
+Clock tree
+----------
+
+The placement of ``top-place-9`` went on through the top's clock tree with a
+changed script (4 threads): every clock gate that drove more than 128
+registers was split by location into copies (38 gates, 88 copies), each
+square's tap stood at the centre of its registers on a run from its column,
+and the runs had one repeater every 200 um instead of 140 um.
+
+=========================== ============== ==============
+Figure at SS                top-place-5    top-place-9
+=========================== ============== ==============
+Slice pins                  528.7-548.4 ps 539.6-545.5 ps
+Top registers               755.3-825.3 ps 753.2-827.6 ps
+Skew, top registers         69.9 ps        74.5 ps
+Padding buffers             1,544          1,103
+Setup after repair          -652.8 ps      -695.3 ps
+Hold after repair, FF       -52.0 ps       -0.8 ps
+=========================== ============== ==============
+
+The insertion did not move. The latest nodes were two spare flip-flops
+beside each merge, which the spare clusters hang on the merge's gated
+output clock, 280 um from the AW and W registers at the west edge. Their
+branch (815 ps) set the target, and every other branch was padded up to it,
+the W registers' branch by seven padding buffers (180 ps). The trunk was
+also slower: with no rows in its channel, the clock port drove 170 um of
+bare wire to the first buffer (95 ps at the port, 158 ps to the root, against
+53 ps with a buffer at the channel's north end). The unpadded path to the W
+registers still takes about 710 ps, of which 430 ps are the 780 um from the
+clock pin to the west end of the spine::
+
+   core_clk (in)                          95.0    95.0
+   core_clock_root                        18.7   176.7
+   core_clock_trunk_1, west_1, west_2    185.5   362.2
+   core_clock_column_0_1, _registers      97.8   460.0
+   repair buffers, square run, tree      205.8   665.8
+   padding (7 buffers)                   189.3   855.1
+   u_merge_1.u_output_gate copy, tree    101.5   956.6
+
+The next run hangs the spare flops on the free-running clock and gives the
+column channels their rows back (halo 2), so that the trunk starts at the
+north edge again. Not checked here: routing and everything after it.

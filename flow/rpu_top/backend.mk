@@ -4,12 +4,16 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Clock tree
 # The slices' branches are laid by the top's own script in SLVT buffers, one
-# repeater every TOP_CLOCK_STEP um. The top's registers are split into
-# squares of TOP_CLOCK_SQUARE um, each with its own small tree.
+# repeater every TOP_CLOCK_STEP um. At 140 um a stage took 58 to 66 ps at SS
+# (top-place-5), mostly the buffer's own delay, so the step is longer now.
+# The top's registers are split into squares of TOP_CLOCK_SQUARE um, each
+# with its own small tree on a tap at the centre of its loads, and no clock
+# gate drives more than TOP_CLOCK_GATE_LOADS registers.
 export TOP_CLOCK_BUF = BUFx12f_ASAP7_75t_SL
 export TOP_CLOCK_SLICE_BUF = BUFx24_ASAP7_75t_SL
-export TOP_CLOCK_STEP = 140
+export TOP_CLOCK_STEP = 200
 export TOP_CLOCK_SQUARE = 90
+export TOP_CLOCK_GATE_LOADS = 128
 # Insertion delay inside the slice at the slow corner, from its clock pin to
 # its registers, in ps. The slice views carry no clock latency, so the top's
 # registers are balanced to the slice pins plus this figure, the mean of the

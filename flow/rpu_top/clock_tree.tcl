@@ -80,21 +80,37 @@ proc clock_buffer {name master input x y} {
     return $net
 }
 
-# Lay a straight run of repeaters from one point to another, the last one at
-# the end, and return the net that the last one drives
-proc clock_run {name input from to master {last_master ""}} {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+# Lay a run of repeaters along straight legs through a list of points, the
+# last one at the end, and return the net that the last one drives
+proc clock_path {name input points master {last_master ""}} {
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
     set count [expr {max(1, int(ceil($length / $::env(TOP_CLOCK_STEP) - 1e-6)))}]
     set net $input
     for {set index 1} {$index <= $count} {incr index} {
-        set fraction [expr {double($index) / $count}]
+        set left [expr {$length * $index / $count}]
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            lassign $from x0 y0
+            lassign $to x1 y1
+            set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$left <= $leg + 1e-6 || $to eq [lindex $points end]} {
+                set fraction [expr {$leg > 0 ? min(1.0, $left / $leg) : 1.0}]
+                set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+                set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+                break
+            }
+            set left [expr {$left - $leg}]
+        }
         set cell [expr {$index == $count && $last_master ne "" ? $last_master : $master}]
-        set net [clock_buffer ${name}_$index $cell $net \
-            [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        set net [clock_buffer ${name}_$index $cell $net $x $y]
     }
     return $net
+}
+
+proc clock_run {name input from to master {last_master ""}} {
+    return [clock_path $name $input [list $from $to] $master $last_master]
 }
 
 # Move a point along y until it is clear of every placement fence
@@ -115,6 +131,83 @@ proc clear_of_fences {x y step} {
     }
     return $y
 }
+
+# Split each wide gated register into groups by location, each behind a
+# copy of its gate, so that no gate drives more than TOP_CLOCK_GATE_LOADS
+# registers. One gate for a 612-bit register took about 280 ps of tree
+# below it (top-place-5), which set the whole top's target.
+proc split_gate {gate limit} {
+    set block [flow::block]
+    set net [gated_net $gate]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
+    if {$groups < 2} {
+        return 0
+    }
+
+    # Cut the registers along the longer side of their box
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed {}
+    foreach iterm $sinks {
+        lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set size [expr {int(ceil([llength $keyed] / double($groups)))}]
+
+    # Leave the first group on the gate and give each other group a copy
+    set master [$gate getMaster]
+    for {set group 1} {$group < $groups} {incr group} {
+        set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {![llength $members]} {
+            break
+        }
+        set copy [odb::dbInst_create $block $master "[$gate getName]_copy$group"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy$group"]
+        [$copy findITerm GCLK] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            set iterm [lindex $member 1]
+            $iterm disconnect
+            $iterm connect $copy_net
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+        if {[$gate getGroup] ne "NULL"} {
+            [$gate getGroup] addInst $copy
+        }
+    }
+    return [expr {$groups - 1}]
+}
+
+set copies 0
+set split_gates 0
+foreach inst [flow::insts_of_master ICG*] {
+    set added [split_gate $inst $::env(TOP_CLOCK_GATE_LOADS)]
+    if {$added} {
+        incr copies $added
+        incr split_gates
+    }
+}
+puts "clock tree: $split_gates gates split, $copies copies added"
 
 # Find the clock loads
 set core_net [flow::port_net core_clk]
@@ -235,6 +328,18 @@ proc hang_loads {name input x y iterms} {
     return $tree_nets
 }
 
+proc hang_net {net iterms} {
+    set tree_nets [list [$net getName]]
+    foreach iterm $iterms {
+        $iterm connect $net
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend tree_nets [[gated_net $inst] getName]
+        }
+    }
+    return $tree_nets
+}
+
 set square $::env(TOP_CLOCK_SQUARE)
 set squares {}
 foreach kind {registers gates} {
@@ -246,10 +351,21 @@ foreach kind {registers gates} {
 set tree_nets {}
 dict for {key iterms} $squares {
     lassign $key column_index row_index kind
-    set centre_x [expr {($column_index + 0.5) * $square}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [lmap value [[$iterm getInst] getLocation] {flow::um $value}] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $iterms]}]
+    set centre_y [expr {$sum_y / [llength $iterms]}]
     set column [nearest_column $centre_x $column_x]
-    lappend tree_nets {*}[hang_loads core_clock_${column_index}_${row_index}_$kind \
-        [lindex $register_nets $column] [lindex $column_x $column] $spine_y $iterms]
+    set name core_clock_${column_index}_${row_index}_$kind
+    set tap_net [clock_path ${name}_run [lindex $register_nets $column] \
+        [list [list [lindex $column_x $column] $spine_y] [list $centre_x $spine_y] [list $centre_x $centre_y]] \
+        $buffer $::env(CTS_ROOT_BUF)]
+    lappend tree_nets {*}[hang_net $tap_net $iterms]
 }
 
 # Give sched_clk one tap for its registers and one for its gates, at its pin

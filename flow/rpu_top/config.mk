@@ -53,12 +53,7 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export SCAN_CELL_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
-# A row halo of half the channel leaves no rows in the column channels.
-# Every slice faces the spine, so no cell needs a channel, and repeaters left
-# there pull the nets between them straight across a slice (top-place-5).
-# The clock trunk's channel is bare too, and the trunk's first buffer stands
-# at the channel's south end.
-export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 

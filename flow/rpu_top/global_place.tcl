@@ -51,13 +51,15 @@ for {set chain 8} {$chain < 16} {incr chain} {
 flow::stitch_chains $chains $inputs $outputs $::env(REPORTS_DIR)/scan_chains.txt
 puts "scan: stitched [llength $core_flops] core_clk flops into 7 chains and [llength $sched_flops] sched_clk flops into one"
 
-# Place a spare cluster beside each anchor unit, on that unit's clock
+# Place a spare cluster beside each anchor unit, on the free-running clock.
+# Spare flops on a unit's gated clock stretched that gate's tree to the
+# unit's centre, and set the whole top's clock target (top-place-9).
 set suffix "_ASAP7_75t_$::env(PRIMARY_VT_TAG)"
 set index 0
 foreach anchor $::env(SPARE_ANCHORS) {
   set cells [flow::require [flow::insts_named $anchor] "cells matching $anchor"]
   set centre [flow::centroid $cells]
-  set clock [flow::leaf_clock $cells]
+  set clock [flow::port_net core_clk]
   set added [flow::add_spares "spare_$index" $::env(SPARE_CELLS) $suffix "TIELOx1$suffix" $centre $clock]
   puts "spares: [llength $added] cells at [format {%.1f %.1f} {*}$centre] on [$clock getName] beside [llength $cells] cells of $anchor"
   incr index
