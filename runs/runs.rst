@@ -309,4 +309,4 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - -
-     - 88,856 placed, 386 failing endpoints; insertion 667.4 ps at SS
+     - 88,856 placed, 386 failing endpoints; after the tree -508.3 ps, hold -0.8 ps, insertion 667.4 ps at SS

@@ -38,6 +38,10 @@ Skew, top registers         74.5 ps        39.5 ps
 Padding buffers             1,103          1,049
 =========================== ============== ==============
 
+After the tree, repair left setup at -508.3 ps (total -53,564 ps) and hold
+at -0.8 ps at FF (total -10.2 ps), against -695.3 ps and -0.8 ps on
+``top-place-9``'s tree.
+
 With the spare flops off the merges' gated clocks, the target fell by 166 ps
 to 649.1 ps. It is now set by the AW and W registers of ``m1_axi`` at the
 west edge, the far end of the tree from the clock pin, and the insertion is

@@ -81,7 +81,8 @@ timing (`top-place-11`), so it is not routed, and it has not been through
 for RTL changes. What is open now:
 
 - The placed top misses setup by 691.2 ps at SS, with a total of -62,182 ps
-  over 386 endpoints (`top-place-11`). The dealer's head entry now holds the
+  over 386 endpoints, and by 508.3 ps after its clock tree and repair
+  (`top-place-11`). The dealer's head entry now holds the
   oldest beat and the merge's state follows a registered record of the line
   sent, so no AXI ready and no wide select crosses the die any more. Fences
   for each slice's staging registers and line buffers, for the pipeline hops
