@@ -64,6 +64,9 @@ Findings of the first review
        and ``top-place-5`` reached the slice pins at 496 to 553 ps and the
        top's registers at up to 830 ps at SS, over the cap, because the
        gated trees on the west edge set the target (runs/top-place-5.rst);
+       ``top-place-11``'s tree reaches the slice pins at 381 to 401 ps and
+       the top's registers at 628 to 667 ps at SS, 72 ps over the cap, with
+       the AW and W registers at the west edge setting the target;
        the flat insertion and skew script has not run on a routed top
    * - DR-6
      - The spine's west end carries about 4,930 signals, more than a 170 um

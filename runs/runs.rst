@@ -310,3 +310,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 88,856 placed, 386 failing endpoints; after the tree -508.3 ps, hold -0.8 ps, insertion 667.4 ps at SS
+   * - slice-eco-2
+     - rpu_slice
+     - ECO round, clock rules off for the route, scan enable buffers at the channel mouth; route failed
+     - -
+     - -
+     - -
+     - 0
+     - 16 (router)
+     - -
+     - 2 buffers added

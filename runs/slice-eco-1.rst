@@ -42,3 +42,38 @@ channel, and find why the router flags the untouched clock wiring (the help
 for the flow suggests destroying every wire and keeping the guides). Not
 run: sign-off on an ECO result, since none was written. The run took 53
 minutes and 26.3 GB, 25.6 GB of it in detailed route.
+
+Second and third rounds
+-----------------------
+
+A round with every repair turned off showed that the 10 clock-net
+violations come from rerouting the untouched database, not from the ECO:
+the router flagged the clock roots' wires against the supply rails because
+of their double-spacing rule, at 18 nm, the normal M1 spacing, on wires that
+passed the sign-off deck. The stage now takes the rules off the 20 clock
+nets that carry one for the detailed route and puts them back before the
+database is written, and it fails if such a net would be rerouted.
+
+The scan enable repair now finds the channels between facing macros and
+places its buffers in the rows just below a channel's mouth: two
+``BUFx16f_ASAP7_75t_L`` for the 117 loads, at estimated slews of 101 and 84
+ps.
+
+============================== ============== ============== ==============
+Round                          slice-eco-1    slice-eco-2    slice-eco-3
+============================== ============== ============== ==============
+Scan enable buffers            5, in channel  2, at mouth    2, at mouth
+Loads' other nets rerouted     no             no             283
+Route violations, clock nets   10             0              -
+Route violations in total      26             16             76
+============================== ============== ============== ==============
+
+All 16 violations of ``slice-eco-2`` are on the two new scan enable nets
+inside the bank 6/7 channel, where the wires must reach their loads' pins.
+Rerouting the loads' other nets as well (``slice-eco-3``) made it worse, and
+that step was taken out again, so the committed script is that of
+``slice-eco-2``. Each round also lost about 8 minutes to a pin without
+access (DRT-1231) on a net that no round touches. No round wrote a result,
+so no sign-off check ran on one. Untried: one strong buffer at the channel's
+mouth driving the whole net (about 280 ps of slew estimated), and a full
+reroute from the guides.

@@ -21,10 +21,11 @@ set hold_margin 10.0
 # its estimate (379 against 214 ps), so split nets aim at half the limit.
 set slew_swap_target 0.95
 set slew_split_target 0.50
-set split_loads 24
-set split_buffer BUFx4f_ASAP7_75t_L
+set split_loads 60
+set split_buffer BUFx16f_ASAP7_75t_L
 set fast_flavour SL
 set keep_out_um 3.0
+set mouth_depth_um 3.0
 
 # Worst slack at a corner, in ps
 # This reads the worst path, because sta::worst_slack can go stale after
@@ -251,9 +252,9 @@ global_route -start_incremental
 
 # Keep-out areas
 # The detailed route of an ECO does not converge where new cells crowd the
-# clock roots, whose wires carry double spacing. New cells therefore keep
-# clear of every net with a non-default rule, of the macros and of their
-# pin edges.
+# clock roots, whose wires carry double spacing, or the bank channels. New
+# cells therefore keep clear of every net with a non-default rule, of the
+# macros, of their pin edges and of the channels between them.
 set keep_out [flow::dbu $keep_out_um]
 set keep_out_boxes {}
 foreach net [$block getNets] {
@@ -263,10 +264,13 @@ foreach net [$block getNets] {
             [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
     }
 }
+set macros {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
     }
+}
+foreach inst $macros {
     set box [$inst getBBox]
     lappend keep_out_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach iterm [$inst getITerms] {
@@ -279,6 +283,48 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
     }
 }
+
+# Find the channels between side-by-side macros
+# A channel starts at its mouth, the top of the last row that runs
+# unbroken beneath both macros.
+set channels {}
+foreach left $macros {
+    set left_box [$left getBBox]
+    foreach right $macros {
+        set right_box [$right getBBox]
+        set x_min [$left_box xMax]
+        set x_max [$right_box xMin]
+        set y_min [expr {max([$left_box yMin], [$right_box yMin])}]
+        set y_max [expr {min([$left_box yMax], [$right_box yMax])}]
+        if {$x_max <= $x_min || $y_max <= $y_min} {
+            continue
+        }
+        set between 0
+        foreach other $macros {
+            set box [$other getBBox]
+            if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+                set between 1
+            }
+        }
+        if {$between} {
+            continue
+        }
+        set mouth [$left_box yMin]
+        set found 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] <= $x_min && [$box xMax] >= $x_max && [$box yMax] <= $y_min} {
+                set mouth [expr {$found ? max($mouth, [$box yMax]) : [$box yMax]}]
+                set found 1
+            }
+        }
+        set channel [list "channel between [$left getName] and [$right getName]" $x_min $mouth $x_max $y_max]
+        lappend channels $channel
+        lappend keep_out_boxes $channel
+    }
+}
+puts "eco: [llength $channels] channels between macros"
+
 proc eco_kept_out {x y boxes} {
     foreach box $boxes {
         lassign $box name x_min y_min x_max y_max
@@ -289,11 +335,65 @@ proc eco_kept_out {x y boxes} {
     return ""
 }
 
+# Free spot in the rows below a channel's mouth, nearest to target_x
+# A spot leaves one site free on each side and returns as x, y and
+# orientation of its lower left corner.
+proc eco_mouth_spot {block channel target_x master depth boxes} {
+    lassign $channel name x_min mouth x_max
+    set width [$master getWidth]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $mouth && [$box yMin] >= $mouth - $depth && [$box xMin] <= $x_min && [$box xMax] >= $x_max} {
+            lappend rows $row
+        }
+    }
+    set used [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $mouth - $depth && [$box yMin] < $mouth} {
+            dict lappend used [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set best ""
+    set best_cost 1e18
+    foreach row $rows {
+        set box [$row getBBox]
+        set step [[$row getSite] getWidth]
+        set y [$box yMin]
+        set taken [expr {[dict exists $used $y] ? [dict get $used $y] : {}}]
+        set x [expr {[$box xMin] + int(ceil(double($x_min - [$box xMin]) / $step)) * $step}]
+        for {} {$x + $width <= $x_max} {incr x $step} {
+            set low [expr {$x - $step}]
+            set high [expr {$x + $width + $step}]
+            set free 1
+            foreach span $taken {
+                if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free || [eco_kept_out [expr {$x + $width / 2}] [expr {$y + [$box dy] / 2}] $boxes] ne ""} {
+                continue
+            }
+            set cost [expr {abs($x + $width / 2 - $target_x) + ($mouth - [$box yMax])}]
+            if {$cost < $best_cost} {
+                set best [list $x $y [$row getOrient]]
+                set best_cost $cost
+            }
+        }
+    }
+    return $best
+}
+
 # Split the remaining slew nets
-# The loads are sorted by height and cut into groups, and each group gets a
-# buffer at the load cell nearest its centre that lies outside the
-# keep-out areas. The extraction is read again after the estimates, so
-# that only the changed nets are estimated.
+# The loads are cut into groups, and each group gets a new buffer. Loads in
+# a bank channel are cut by x, and their buffers stand in the logic rows
+# below the channel's mouth, so that no new cell enters the channel and
+# each new net runs into it as the old trunk did. Other loads are cut by
+# height, and their buffers stand at the load nearest the group's centre
+# that lies outside the keep-out areas. The extraction is read again after
+# the estimates, so that only the changed nets are estimated.
 set new_buffers {}
 if {[llength $split_nets] > 0} {
     estimate_parasitics -placement
@@ -301,43 +401,62 @@ if {[llength $split_nets] > 0} {
         read_spef -corner $corner $spef_file
     }
 }
+set buffer_master [flow::master $split_buffer]
 foreach net $split_nets {
     set loads {}
+    set sum_x 0
+    set sum_y 0
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
         set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-        lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] \
-            [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend loads [list $pin $x $y]
+        incr sum_x $x
+        incr sum_y $y
     }
     set count [llength $loads]
     if {$count < 4} {
         puts "eco: slew: $net has $count loads, too few to split, and stays open"
         continue
     }
+    set channel ""
+    foreach candidate $channels {
+        if {[eco_kept_out [expr {$sum_x / $count}] [expr {$sum_y / $count}] [list $candidate]] ne ""} {
+            set channel $candidate
+        }
+    }
     set groups [expr {($count + $split_loads - 1) / $split_loads}]
     set size [expr {($count + $groups - 1) / $groups}]
-    set loads [lsort -integer -index 2 $loads]
+    set loads [lsort -integer -index [expr {$channel eq "" ? 2 : 1}] $loads]
+    if {$channel ne ""} {
+        puts "eco: slew: $net has $count loads in the [lindex $channel 0], split by x into $groups groups"
+    }
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set sum_x 0
-        set sum_y 0
+        set group_x 0
+        set group_y 0
         foreach member $members {
-            incr sum_x [lindex $member 1]
-            incr sum_y [lindex $member 2]
+            incr group_x [lindex $member 1]
+            incr group_y [lindex $member 2]
         }
-        set centre_x [expr {$sum_x / [llength $members]}]
-        set centre_y [expr {$sum_y / [llength $members]}]
+        set centre_x [expr {$group_x / [llength $members]}]
+        set centre_y [expr {$group_y / [llength $members]}]
         set spot ""
-        set spot_distance 1e18
-        foreach member $members {
-            lassign $member pin x y
-            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            if {$distance < $spot_distance && [eco_kept_out $x $y $keep_out_boxes] eq ""} {
-                set spot [list $x $y]
-                set spot_distance $distance
+        if {$channel ne ""} {
+            set spot [eco_mouth_spot $block $channel $centre_x $buffer_master [flow::dbu $mouth_depth_um] $keep_out_boxes]
+        } else {
+            set spot_distance 1e18
+            foreach member $members {
+                lassign $member pin x y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$distance < $spot_distance && [eco_kept_out $x $y $keep_out_boxes] eq ""} {
+                    set spot [list $x $y]
+                    set spot_distance $distance
+                }
             }
         }
         if {$spot eq ""} {
-            flow::fail "no load of $net group $group lies outside the keep-out areas"
+            flow::fail "no free spot for the buffer of $net group $group outside the keep-out areas"
         }
         set buffer_name "eco_slew_${group}_"
         insert_buffer -buffer_cell $split_buffer -load_pins [lmap member $members {lindex $member 0}] \
@@ -346,6 +465,15 @@ foreach net $split_nets {
         set driver [get_pins -of_objects [get_nets -of_objects [lindex $members 0 0]] -filter "direction == output"]
         set buffer [get_full_name [get_cells -of_objects $driver]]
         lappend new_buffers $buffer
+
+        # Put a mouth buffer exactly on its free spot
+        if {$channel ne ""} {
+            set inst [$block findInst $buffer]
+            $inst setOrient [lindex $spot 2]
+            $inst setLocation [lindex $spot 0] [lindex $spot 1]
+            $inst setPlacementStatus PLACED
+        }
+
         set slew [eco_load_slew [get_nets -of_objects $driver]]
         puts [format "eco: slew: %s drives %d loads of %s from %.2f %.2f um, %.1f ps estimated" $buffer \
             [llength $members] $net [flow::um [lindex $spot 0]] [flow::um [lindex $spot 1]] $slew]
@@ -482,6 +610,25 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set route_args [concat -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt $route_args -verbose 1]
 
+# Take the non-default rules off for the route
+# A route of the untouched slice, read afresh, flagged 10 spacing errors
+# where the clock roots' wires meet their pins and the rails. Those wires
+# passed sign-off's deck, so only the rules' double spacing called them
+# errors. The rules go back on before the database is written, and no net
+# that carries one is rerouted here.
+set rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        if {[$net getName] in $rerouted} {
+            flow::fail "[$net getName] carries a non-default rule and would be rerouted"
+        }
+        lappend rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+puts "eco: non-default rules taken off [expr {[llength $rules] / 2}] nets for the route"
+
 # The router can stop on a pin without an access point (DRT-1231), also on
 # a net that the ECO left alone. That net's wires are taken off too and the
 # route runs again, four times at most.
@@ -509,12 +656,18 @@ for {set attempt 1} {1} {incr attempt} {
             flow::fail "no cell for the pin $pin without access"
         }
         set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {[lsearch -exact $rules $net] >= 0} {
+            flow::fail "[$net getName] carries a non-default rule and would be rerouted for the pin $pin"
+        }
         puts "eco: [$net getName] rerouted for the pin $pin without access"
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
+}
+foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
 }
 set violations [drt::detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
