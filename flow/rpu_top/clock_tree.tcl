@@ -315,8 +315,7 @@ proc nearest_column {x column_x} {
     return $best
 }
 
-proc hang_loads {name input x y iterms} {
-    set net [clock_buffer $name $::env(CTS_ROOT_BUF) $input $x $y]
+proc hang_net {net iterms} {
     set tree_nets [list [$net getName]]
     foreach iterm $iterms {
         $iterm connect $net
@@ -328,16 +327,8 @@ proc hang_loads {name input x y iterms} {
     return $tree_nets
 }
 
-proc hang_net {net iterms} {
-    set tree_nets [list [$net getName]]
-    foreach iterm $iterms {
-        $iterm connect $net
-        set inst [$iterm getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend tree_nets [[gated_net $inst] getName]
-        }
-    }
-    return $tree_nets
+proc hang_loads {name input x y iterms} {
+    return [hang_net [clock_buffer $name $::env(CTS_ROOT_BUF) $input $x $y] $iterms]
 }
 
 set square $::env(TOP_CLOCK_SQUARE)
