@@ -76,7 +76,9 @@ Findings of the first review
      - top global route overflow ``top-place-1``: none in the spine;
        ``top-place-5``: none in the spine, 930 edges over slice 0 on two
        nets whose repeaters stand in the west strip and in a column
-       channel
+       channel; ``top-place-11`` (probe, stopped after 56 minutes with
+       overflow left and no final report): congestion at the fenced line
+       buffers of slices 0 to 2, none reported at the spine's west end
    * - DR-7
      - A 100 um bump pitch gives about 3% drop at the top alone.
      - serious

@@ -320,3 +320,13 @@ FF. A dash means the stage did not produce the figure.
      - 16 (router)
      - -
      - 2 buffers added
+   * - top-place-11 (global route probe)
+     - rpu_top
+     - global route, 5 congestion iterations a round, stopped after 56 minutes
+     - -
+     - -
+     - -
+     - left, no figure
+     - -
+     - -
+     - 170 clock nets lost their double-width rule

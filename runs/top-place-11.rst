@@ -57,3 +57,18 @@ eight dense blocks along the spine's edges, one per slice, the dealers'
 staging registers as smaller blocks near the centre line, and the AXI head,
 the west units and the AW and W bands at the west end. The east half of the
 spine holds little besides the spine stages and the long links' repeaters.
+
+Global route probe
+------------------
+
+The tree's database went on to a global route with 8 threads, outside the
+flow's settings: 5 congestion iterations a round instead of 20, and no
+repair after the route. It was stopped after 56 minutes in its sixth round,
+with overflow still left and no final congestion report written, so no
+overflow figure exists for this floorplan. In each round the router took the
+double-width rule off more clock nets to make room: 170 nets in all, 87 of
+them the gated clocks of the slice 1 line buffers of both merges, 19 of
+slice 2 and 5 of slice 0. The fenced line-buffer blocks, which hold 1,220
+flip-flops each in 47 x 27 um, are thus where the spine is congested, not
+its west end. The next floorplan gives the line buffers larger fences at a
+lower fill.

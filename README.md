@@ -57,7 +57,7 @@ those views are typical only.
 | Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean | `slice-signoff-3` |
 | Slice utilization | 46% (own tolerance 2 points) | 44.90% routed | `make check-utilization` on `slice-route-2` |
 | Channels between slices | at most 12 um | 11.934 um | `make check-channels` on `top-place-1` |
-| Spine global route overflow | none | 0 in the spine; 930 edges over slice 0 on two nets with repeaters in a column channel | `top-place-5` (global route) |
+| Spine global route overflow | none | 0 in the spine; 930 edges over slice 0 on two nets with repeaters in a column channel (`top-place-5`); on `top-place-11` a probe was stopped after 56 minutes with overflow left at the fenced line buffers and no figure | `top-place-5`, `top-place-11` (global route) |
 | Slice clock insertion, skew | about 230 ps, 40 ps (plan) | registers at 240 to 295 ps at SS (spread 55 ps), 151 to 206 ps at FF (`slice-signoff-1`); port registers at a mean of 268.8 ps at SS, within 38.3 ps of it (`slice-signoff-3`) | `slice-signoff-1`, `slice-signoff-3` |
 | Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | open (top not routed); the top's tree reaches its registers at 627.9 to 667.4 ps at SS (skew 39.5 ps) and the slice pins at 381.3 to 401.2 ps, estimated | `top-place-11` (tree) |
 | SLVT share | at most 35% | slice 5.40% routed, top 8.57% placed, overall 5.98% | `make check-slvt` on `slice-route-2`, `top-place-11` |
@@ -96,8 +96,10 @@ for RTL changes. What is open now:
 - The global route of `top-place-5` found no overflow in the spine, but 930
   edges over slice 0 on two nets whose repeaters stood in a column channel,
   and it put the long spine links on M2 to M4 (M6 carries 8%), not on M6 as
-  the plan assumes. The column channels now have no rows, and the AXI pins
-  sit beside the spine, so that no net needs to cross a slice.
+  the plan assumes. The AXI pins now sit beside the spine, so that no net
+  needs to cross a slice. A global route probe of `top-place-11` was stopped
+  after 56 minutes with overflow left around the fenced line buffers, whose
+  clock nets lost their double-width rule (runs/top-place-11.rst).
 - The top's clock tree reaches its registers at up to 667.4 ps at SS, 72 ps
   over the 595 ps cap (`top-place-11`). Spare flops hung on the merges'
   gated clocks had set the target at 815 ps (`top-place-9`); they are on the
