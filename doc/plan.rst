@@ -208,10 +208,21 @@ The line multiplexer is split by slice and by lane. Beside each slice's two
 line buffers, nine lanes (eight of 64 data and 8 strobe bits, and one of the
 34 address bits) pick the slice's selected line, each from its own copy of
 the slice's two select bits, so a select flip-flop drives 72 gates instead of
-608. The four slices' picks are then joined by one AND gate per bit on the
-way to the AW and W registers, and only the joined bits cross the spine. The
-lanes are kept as modules in synthesis (``SYNTH_KEEP_MODULES``), because
-Yosys merges equal registers within a module.
+608. The four slices' picks are joined in a chain from the east: each lane
+ANDs its own pick with the pick of the same lane of the slice east of it, and
+the westernmost slice's lanes feed the AW and W registers. One pick of 610
+bits per port thus runs along the spine, from line buffer to line buffer.
+The picks of slices 0 and 2 are active low and those of slices 1 and 3
+active high, so that each join is one AND-OR gate (AOI221 or AO221) with no
+inverter: with one polarity throughout, synthesis added two inverters a bit
+(8,300 more cells at the top).
+With one AND gate per bit beside the AW and W registers, as first built, each
+port's four picks (2,440 bits) all ran to the west end, and the first
+detailed route left two thirds of its violations in the bands that they
+shared with the flush links (``top-route-2``). The lanes are kept as modules
+in synthesis (``SYNTH_KEEP_MODULES``), because Yosys merges equal registers
+within a module, and the chain's gates, inside the lanes, stay in their
+slice's line buffer fence.
 
 Each slice's line address (output base plus cursor) is added beside its line
 buffers while the line's second beat is on its way: the cursor is taken with

@@ -52,8 +52,10 @@ module rpu_merge #(
   logic [7:0][511:0]      line_data;
   logic [7:0][63:0]       line_strb;
   logic [7:0][33:0]       line_address;
-  logic [3:0][575:0]      slice_pick_n;
-  logic [3:0][33:0]       slice_address_n;
+  logic [3:0][575:0]      slice_pick;
+  logic [3:0][575:0]      pass_pick;
+  logic [3:0][33:0]       slice_address;
+  logic [3:0][33:0]       pass_address;
   logic [511:0]           pick_data_n;
   logic [63:0]            pick_strb_n;
   logic [33:0]            pick_address_n;
@@ -190,27 +192,48 @@ module rpu_merge #(
     // Pick the slice's selected line in nine lanes beside its line buffers.
     // Each lane registers its own copy of the select to cut the fan-out, and
     // is kept whole in synthesis so that the copies are not merged into one.
+    // The lanes join the slices' picks in a chain from the east: each lane
+    // takes the pick of the same lane of the slice east of it, so that one
+    // pick, not four, runs along the spine to the AW and W registers. The
+    // picks of slices 0 and 2 are active low, those of 1 and 3 active high,
+    // and the easternmost slice's lanes take no pick. At most one slice
+    // holds a selected line.
+    localparam bit PICK_LOW = (i % 2) == 0;
+    localparam bit PASS_LOW = (i < 3) && ((i % 2) == 1);
+    if (i == 3) begin : gen_east
+      assign pass_pick[i] = '0;
+      assign pass_address[i] = '0;
+    end else begin : gen_pass
+      assign pass_pick[i] = slice_pick[i+1];
+      assign pass_address[i] = slice_address[i+1];
+    end
     for (genvar k = 0; k < 8; k++) begin : gen_lane
       logic [1:0][71:0] lane_line;
       for (genvar b = 0; b < 2; b++) begin : gen_line
         assign lane_line[b] = {line_strb[2*i+b][8*k +: 8], line_data[2*i+b][64*k +: 64]};
       end
       rpu_merge_lane #(
-        .WIDTH (72)
+        .WIDTH    (72),
+        .PASS_LOW (PASS_LOW),
+        .PICK_LOW (PICK_LOW)
       ) u_lane (
         .clk         (clk),
         .select_next (select_next[2*i +: 2]),
         .line        (lane_line),
-        .pick_n      (slice_pick_n[i][72*k +: 72])
+        .pass        (pass_pick[i][72*k +: 72]),
+        .pick        (slice_pick[i][72*k +: 72])
       );
     end
     rpu_merge_lane #(
-      .WIDTH (34)
+      .WIDTH    (34),
+      .PASS_LOW (PASS_LOW),
+      .PICK_LOW (PICK_LOW)
     ) u_address_lane (
       .clk         (clk),
       .select_next (select_next[2*i +: 2]),
       .line        ({line_address[2*i+1], line_address[2*i]}),
-      .pick_n      (slice_address_n[i])
+      .pass        (pass_address[i]),
+      .pick        (slice_address[i])
     );
   end
 
@@ -244,15 +267,12 @@ module rpu_merge #(
 
   assign current_index = {current_q[3] | current_q[2], current_q[3] | current_q[1]};
 
-  // Join the slices' picks. At most one slice holds a selected line.
+  // The westernmost slice's lanes give the joined pick, active low
   for (genvar k = 0; k < 8; k++) begin : gen_join
-    logic [71:0] lane_pick_n;
-    assign lane_pick_n = slice_pick_n[0][72*k +: 72] & slice_pick_n[1][72*k +: 72]
-                       & slice_pick_n[2][72*k +: 72] & slice_pick_n[3][72*k +: 72];
-    assign pick_data_n[64*k +: 64] = lane_pick_n[63:0];
-    assign pick_strb_n[8*k +: 8] = lane_pick_n[71:64];
+    assign pick_data_n[64*k +: 64] = slice_pick[0][72*k +: 64];
+    assign pick_strb_n[8*k +: 8] = slice_pick[0][72*k + 64 +: 8];
   end
-  assign pick_address_n = slice_address_n[0] & slice_address_n[1] & slice_address_n[2] & slice_address_n[3];
+  assign pick_address_n = slice_address[0];
 
   // Present AW and W together once both channels are free
   assign load = (~awvalid | awready) & (~wvalid | wready) & (|current_q);
