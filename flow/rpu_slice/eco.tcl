@@ -257,8 +257,10 @@ global_route -start_incremental
 # macros, of their pin edges and of the channels between them.
 set keep_out [flow::dbu $keep_out_um]
 set keep_out_boxes {}
+set ndr_boxes 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
+        incr ndr_boxes
         set box [$net getTermBBox]
         lappend keep_out_boxes [list [$net getName] [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
             [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
@@ -324,6 +326,9 @@ foreach left $macros {
     }
 }
 puts "eco: [llength $channels] channels between macros"
+# The same areas without the clock nets' boxes, which may span most of the
+# logic rows
+set solid_boxes [lrange $keep_out_boxes $ndr_boxes end]
 
 proc eco_kept_out {x y boxes} {
     foreach box $boxes {
@@ -395,6 +400,7 @@ proc eco_mouth_spot {block channel target_x master depth boxes} {
 # that lies outside the keep-out areas. The extraction is read again after
 # the estimates, so that only the changed nets are estimated.
 set new_buffers {}
+set clock_box_buffers [dict create]
 if {[llength $split_nets] > 0} {
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
@@ -455,6 +461,40 @@ foreach net $split_nets {
                 }
             }
         }
+        # A group whose loads all lie in a bank channel, although the net's
+        # centre does not, gets its buffer below that channel's mouth
+        set group_channel $channel
+        if {$spot eq ""} {
+            foreach candidate $channels {
+                if {[eco_kept_out $centre_x $centre_y [list $candidate]] ne ""} {
+                    set group_channel $candidate
+                    set spot [eco_mouth_spot $block $candidate $centre_x $buffer_master \
+                        [flow::dbu $mouth_depth_um] $keep_out_boxes]
+                    puts "eco: slew: $net group $group lies in the [lindex $candidate 0]"
+                }
+            }
+        }
+        set in_clock_boxes 0
+        # Else, where the clock nets' boxes cover the group, the buffer
+        # stands at the load nearest the group's centre that lies outside the
+        # macros, their pin edges and the channels; the legalizer then keeps
+        # it off the clock wires' tracks as off any other wire
+        if {$spot eq ""} {
+            set spot_distance 1e18
+            foreach member $members {
+                lassign $member pin x y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$distance < $spot_distance && [eco_kept_out $x $y $solid_boxes] eq ""} {
+                    set spot [list $x $y]
+                    set spot_distance $distance
+                }
+            }
+            if {$spot ne ""} {
+                set in_clock_boxes 1
+                puts [format "eco: slew: the loads of %s group %d lie within clock nets' boxes; its buffer stands at a load %.2f um from their centre" \
+                    $net $group [flow::um $spot_distance]]
+            }
+        }
         if {$spot eq ""} {
             flow::fail "no free spot for the buffer of $net group $group outside the keep-out areas"
         }
@@ -465,9 +505,12 @@ foreach net $split_nets {
         set driver [get_pins -of_objects [get_nets -of_objects [lindex $members 0 0]] -filter "direction == output"]
         set buffer [get_full_name [get_cells -of_objects $driver]]
         lappend new_buffers $buffer
+        if {$in_clock_boxes} {
+            dict set clock_box_buffers $buffer 1
+        }
 
         # Put a mouth buffer exactly on its free spot
-        if {$channel ne ""} {
+        if {$group_channel ne ""} {
             set inst [$block findInst $buffer]
             $inst setOrient [lindex $spot 2]
             $inst setLocation [lindex $spot 0] [lindex $spot 1]
@@ -515,7 +558,8 @@ foreach name $new_buffers {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set area [eco_kept_out $x $y $keep_out_boxes]
+    set boxes [expr {[dict exists $clock_box_buffers $name] ? $solid_boxes : $keep_out_boxes}]
+    set area [eco_kept_out $x $y $boxes]
     if {$area ne ""} {
         flow::fail "$name was legalized into the keep-out area of $area"
     }
