@@ -540,3 +540,33 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - parasitics and corners pass; slack, electrical and lvs (2,726 shorts) fail; the rest had not ended when recorded
+   * - slice-route-3
+     - rpu_slice
+     - 128 partitions, committed flow at 8 threads: synthesis to GDS, ECO round, timing views
+     - +4.2 after the ECO round (-2.67 routed before it); +34.60 placed
+     - 0 after the ECO round (-15.80 before it)
+     - +4.4 after the ECO round
+     - 0
+     - 0 (detailed route, 31 min 28 s)
+     - 6,696 cell area; 46% utilization
+     - 37,704 synthesized; 43,381 routed
+   * - slice-signoff-7
+     - rpu_slice
+     - full signoff run of slice-route-3's ECO result
+     - +7.8
+     - 0
+     - +5.4
+     - -
+     - clean
+     - -
+     - 27 checks pass; record fails (the recorded figures were of 256 partitions)
+   * - slice-signoff-8
+     - rpu_slice
+     - the same, with --record
+     - +7.8
+     - 0
+     - +5.4
+     - -
+     - clean
+     - 6,696
+     - SIGNOFF PASS, 27 passed, 7 not applicable; figures recorded in runs/signoff.csv
