@@ -45,7 +45,8 @@ top_synth_inputs := $(TOP_RTL) constraints/rpu_top.sdc flow/rpu_top/config.mk fl
 top_floorplan_inputs := flow/rpu_top/config.mk $(top_library) flow/rpu_top/layout.tcl \
 	flow/rpu_top/pins.tcl flow/rpu_top/scan_swap.tcl flow/rpu_top/floorplan.tcl \
 	flow/rpu_top/stages.tcl flow/rpu_top/axi_head.tcl flow/rpu_top/hops.tcl flow/rpu_top/datapath.tcl flow/rpu_top/pdn.tcl flow/rpu_top/route.tcl flow/rpu_top/bumps.tcl
-top_place_inputs := flow/rpu_top/config.mk $(top_library) flow/rpu_top/global_place_pre.tcl flow/rpu_top/global_place.tcl
+top_place_inputs := flow/rpu_top/config.mk $(top_library) flow/rpu_top/global_place_pre.tcl flow/rpu_top/global_place.tcl \
+	flow/rpu_top/resize_pre.tcl flow/rpu_top/resize_post.tcl
 top_settings := $(TOP_VARIANT) $(TOP_THREADS) $(top_dont_use)
 
 # Write a stage's hash of its inputs, touching the file only when the hash

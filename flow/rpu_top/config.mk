@@ -66,6 +66,8 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.40
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/resize_post.tcl
 # Repair puts repeaters of nets that cross a slice on top of it, up to 76 um
 # from the nearest row, so legalisation may move a cell that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}

@@ -97,10 +97,51 @@ foreach key [dict keys $staging] {
 # its slice's stage. Put the line buffers nearer the west end, at 35% of the
 # way, because the AW and W paths from them carry the lanes and their join,
 # while the paths into them carry no logic (top-place-13).
+#
+# In y the line buffers stand half way between the fences nearer the centre
+# line (the staging registers and the reset hops) and the slice's stage
+# band, so that a band of wire is left on either side. Stood
+# against the stage band (74 um off the centre line), their flush links and
+# W data shared the bands beside the slices' port edges, where two thirds of
+# the first detailed route's violations lay (top-route-2).
+set staging_height 12.0
+set staging_offset 12.0
+# The line buffer fences are filled to 22.5%: at 25% (36 um tall) the global
+# placer diverged in one of them twice (GPL-0305, lines_1_1), once its
+# routability and timing inflation had added a third to the cells' area
+set lines_height 40.0
+set lines_fill 0.225
 for {set port 0} {$port < 2} {incr port} {
   set side [expr {$port == 0 ? 1.0 : -1.0}]
   for {set slice 0} {$slice < 4} {incr slice} {
-    lassign [::rpu_top::slice_origin [expr {4 * $port + $slice}]] x y
+    set index [expr {4 * $port + $slice}]
+    lassign [::rpu_top::slice_origin $index] x y
+    set stage_region [[flow::block] findRegion stage_$index]
+    if {$stage_region eq "NULL"} {
+      flow::fail "rpu_top datapath: no stage band for slice $index"
+    }
+    set stage_box [lindex [$stage_region getBoundaries] 0]
+    if {$port == 0} {
+      set stage_inner [expr {[flow::um [$stage_box yMin]] - $spine_y}]
+    } else {
+      set stage_inner [expr {$spine_y - [flow::um [$stage_box yMax]]}]
+    }
+    set inner_limit [expr {$staging_offset + $staging_height / 2.0}]
+    foreach region [[flow::block] getRegions] {
+      if {![string match hop_* [$region getName]]} {
+        continue
+      }
+      set box [lindex [$region getBoundaries] 0]
+      if {$port == 0 && [flow::um [$box yMin]] >= $spine_y && [flow::um [$box yMax]] - $spine_y < $stage_inner} {
+        set inner_limit [expr {max($inner_limit, [flow::um [$box yMax]] - $spine_y)}]
+      } elseif {$port == 1 && [flow::um [$box yMax]] <= $spine_y && $spine_y - [flow::um [$box yMin]] < $stage_inner} {
+        set inner_limit [expr {max($inner_limit, $spine_y - [flow::um [$box yMin]])}]
+      }
+    }
+    set lines_offset [expr {($inner_limit + $stage_inner) / 2.0}]
+    if {$lines_offset + $lines_height / 2.0 > $stage_inner - 4.0} {
+      flow::fail "rpu_top datapath: the line buffers of slice $index leave no band below its stage"
+    }
     set stage_x [expr {$x + $::rpu_top::slice_w / 2.0}]
     foreach kind {staging lines} {
       if {![dict exists [set $kind] $port,$slice]} {
@@ -108,8 +149,8 @@ for {set port 0} {$port < 2} {incr port} {
       }
     }
     datapath_fence staging_${port}_$slice [expr {($west_x + $stage_x) / 2.0}] \
-      [expr {$spine_y + 12.0 * $side}] 12.0 0.30 [dict get $staging $port,$slice]
+      [expr {$spine_y + $staging_offset * $side}] $staging_height 0.30 [dict get $staging $port,$slice]
     datapath_fence lines_${port}_$slice [expr {0.35 * $stage_x}] \
-      [expr {$spine_y + 74.0 * $side}] 36.0 0.25 [dict get $lines $port,$slice]
+      [expr {$spine_y + $lines_offset * $side}] $lines_height $lines_fill [dict get $lines $port,$slice]
   }
 }

@@ -39,19 +39,10 @@ source $::env(TOP_FLOW)/hops.tcl
 # Fence each slice's staging registers and line buffers half way along its link
 source $::env(TOP_FLOW)/datapath.tcl
 
-# Remove the rows along the south and north die edges
-# Their VSS rails would lie half outside the die, and the grid left the
-# cells on them cut off from VSS (top-signoff-1).
-set die [$block getDieArea]
-set removed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
-    odb::dbRow_destroy $row
-    incr removed
-  }
-}
-if {$removed != 2} {
-  flow::fail "removed $removed rows along the die's south and north edges, expected 2"
-}
-puts "rpu_top floorplan: removed the rows along the south and north die edges"
+# The rows along the south and north die edges stay as they are, although
+# their VSS rails lie half outside the die and the grid left the cells on
+# them cut off from VSS (top-signoff-1). Destroyed, they moved the
+# legalizer's grid one row up, and its region check then failed members in
+# the top row of every fence (DPL-0008, 92 cells). Cut to blocked stubs, they
+# made the global placer diverge in a fence (GPL-0305), since it takes every
+# placement blockage's area from each fence's free area.
