@@ -56,6 +56,10 @@ for {set round 1} {$round <= $::env(TOP_GRT_REPAIR_ROUNDS)} {incr round} {
     }
 
     global_route -start_incremental
+    # Slew and capacitance first: on top-route-2, with setup repair alone,
+    # 5,352 pins broke the 320 ps slew limit at SS, most on the merges' long
+    # wires (top-signoff-3)
+    repair_design_helper
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
     # The clock tree's cells stay where they are while the new cells are
     # legalized, or the clock nets would be routed again and the tree's

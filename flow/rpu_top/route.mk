@@ -16,6 +16,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 # Rounds of setup repair, each on the routes that the one before left
 export TOP_GRT_REPAIR_ROUNDS = 1
+# The round repairs slew and capacitance too, with a margin of 10% under the
+# Liberty limits (320 ps of slew at SS), since the detailed route's wires
+# come out longer than the guides
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # Detailed route
 # On top-route-1 the detailed route's first pass took 2 h 8 min with 8
