@@ -97,7 +97,11 @@ Findings of the first review
        layer; its detailed route (``top-route-2``, first pass only) left
        73,784 violations, nine tenths of them in the spine's west 400 um
        and two thirds in the bands beside the slices' port edges, where the
-       line-buffer fences stand (runs/top-route-2.rst)
+       line-buffer fences stand (runs/top-route-2.rst); ``top-route-3``
+       (128 partitions, the merges' picks chained, the fences moved half
+       way into the spine's halves): 13,022 long nets, no overflow on any
+       layer, 3.59 million um of wire; its detailed route's first pass left
+       58,266 violations (runs/top-route-3.rst)
    * - DR-7
      - A 100 um bump pitch gives about 3% drop at the top alone.
      - serious

@@ -36,11 +36,12 @@ Liberty view, written from the routed slice of ``slice-route-1``).
 The project's flat insertion and skew check (``make check-clock-insertion``)
 reads every register and macro clock pin of both levels from the top's
 ``core_clk`` pin, on the extracted wires of both levels. The figures below
-are those of the top's first routed database (``top-route-2``), whose detailed
-route left violations, so they will move once the top routes clean. They
-were made at 256 partitions, before the slice was redrawn for 128.
+are those of the routed top at 128 partitions (``top-route-3``), whose
+detailed route left violations after its first pass, so they will move once
+the top routes clean. The first routed top, at 256 partitions
+(``top-route-2``), read 417.4 to 762.4 ps with 266.1 ps of skew at SS.
 
-.. list-table:: Flat clock arrival, ``top-route-2``
+.. list-table:: Flat clock arrival, ``top-route-3``
    :header-rows: 1
 
    * - Clock, corner
@@ -50,38 +51,37 @@ were made at 256 partitions, before the slice was redrawn for 128.
      - Insertion
      - Skew
    * - ``core_clk``, SS
-     - 107,468
-     - 417.4 ps
-     - 547.9 ps
-     - 762.4 ps
-     - 266.1 ps
+     - 97,492
+     - 371.0 ps
+     - 504.1 ps
+     - 639.9 ps
+     - 196.7 ps
    * - ``core_clk``, FF
-     - 107,468
-     - 300.9 ps
-     - 395.0 ps
-     - 561.3 ps
-     - 203.5 ps
+     - 97,492
+     - 268.7 ps
+     - 361.3 ps
+     - 459.8 ps
+     - 139.6 ps
    * - ``sched_clk``, SS
      - 783
-     - 207.5 ps
-     - 242.8 ps
-     - 271.1 ps
-     - 28.3 ps
+     - 169.6 ps
+     - 198.8 ps
+     - 225.2 ps
+     - 26.1 ps
    * - ``sched_clk``, FF
      - 783
-     - 142.0 ps
-     - 172.6 ps
-     - 196.4 ps
-     - 30.8 ps
+     - 112.6 ps
+     - 136.8 ps
+     - 157.8 ps
+     - 26.2 ps
 
 Insertion is the latest arrival with the 5% late derate, skew the spread of
-the arrivals taken midway between early and late. At SS the slices' sinks
-sit at 448 to 607 ps, those of slices 2, 3, 6 and 7 about 55 ps earlier than
-the others, and the top's own registers at 501 to 714 ps. The latest are the
-merges' line-buffer registers behind their clock gates. So ``core_clk``
-misses the specification's cap of 595 ps by up to 167 ps and its 100 ps skew
-by 166 ps at SS, and its skew by 104 ps at FF. The controllers' owners should
-not rely on these figures until the top routes clean and the check passes.
+the arrivals taken midway between early and late. So ``core_clk`` misses
+the specification's cap of 595 ps by up to 45 ps and its 100 ps skew by
+97 ps at SS, and its skew by 40 ps at FF; on the first routed top the
+latest sinks were the merges' line-buffer registers behind their clock
+gates. The controllers' owners should not rely on these figures until the
+top routes clean and the check passes.
 
 AXI ports
 ---------

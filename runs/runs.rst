@@ -570,3 +570,23 @@ FF. A dash means the stage did not produce the figure.
      - clean
      - 6,696
      - SIGNOFF PASS, 27 passed, 7 not applicable; figures recorded in runs/signoff.csv
+   * - top-quick-chain
+     - rpu_top
+     - signoff --only lock,design,bench,coverage,mutants with the chained picks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all pass; mutants 28 of 30 and 20 of 20 (the same two survivors, drawn as 11 and 19); coverage 100% and 99.58%
+   * - top-route-3
+     - rpu_top
+     - 128 partitions, chained picks, fences moved: synthesis to GDS, detailed route ends after its first pass (14 threads)
+     - -155.6 placed (1 endpoint); -2.36 after the tree; -63.4 on the global route after its repair
+     - -180.6 on the global route
+     - -0.61 after the tree; -16.2 on the global route
+     - 0
+     - 58,266 after the first pass
+     - -
+     - 50,505 synthesized; 79,963 placed

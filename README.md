@@ -12,19 +12,16 @@ partitions (`PARTITIONS`) and holds four `fakeram_256x128` line banks and one
 
 ![routed rpu_slice](runs/rpu_slice_routed_small.png)
 
-The routed slice at 256 partitions, before the switch to 128 (run
-`slice-route-1`, runs/rpu_slice_routed.png): eight line banks in four pairs
-facing their 18 um channels along the outer edge, the
-cursor memory at the east end, and the logic band with every port on the edge
-that faces the spine. The first routed top (`top-route-2`, at 256
-partitions) is in runs/rpu_top_route2.png (runs/rpu_top_route2_small.png at
-a quarter of the size), its global route in runs/rpu_top_route1_grt.png, and
-the placed top of `top-place-15` in runs/rpu_top_place15.png: the north row
-of slices (R0) and the south row (MX) flank the spine.
-The eight dense blocks along the spine's edges are the merges' line buffers,
-one per slice, and the smaller blocks near its centre line the dealers'
-staging registers, each fenced half way along its slice's link. The AXI head
-and the command path fill the west end.
+The routed slice at 128 partitions (run `slice-route-3`,
+runs/rpu_slice_routed.png): four line banks in two pairs facing their
+18 um channels along the outer edge, the cursor memory at the east end, and
+the logic band with every port on the edge that faces the spine. The routed
+top of `top-route-3` is in runs/rpu_top_route3.png
+(runs/rpu_top_route3_small.png at a quarter of the size): the north row of
+slices (R0) and the south row (MX) flank the spine, with each slice's line
+buffers and staging registers fenced along it and the AXI head and the
+command path at the west end. The first routed top, at 256 partitions, is in
+runs/rpu_top_route2.png.
 
 ## Documents
 
@@ -48,29 +45,29 @@ those views are typical only.
 | Throughput, 16 B rows, uniform keys | at least 7.95 rows per cycle | 7.998 at 128 partitions (8.000 at 256) | bench `workload` in `top-quick-128` |
 | Throughput, 32 B rows | 4 rows per cycle | 3.997 at 128 partitions, 0.1% under (4.010 at 256) | bench `rows32` in `top-quick-128` |
 | Flush queue peak, workload | below 32 | 29 at 128 and at 256 | bench `workload` in `top-quick-128` |
-| Bench on the RTL and the netlists | every run passes | 12 of 12 on the RTL at 128 partitions; every run on the slice's synthesized and routed netlists at 256 | `top-quick-128`, `slice-signoff-3` (gatesim) |
-| Coverage, lines and branches | 90% at each level | top 100% and 99.58%, slice 100% and 100% (at 128) | `top-quick-128`, `slice-quick-128` |
-| Mutants (30 drawn, 20 control) | 85% and 70% caught | top 28 of 30 and 20 of 20, slice 30 of 30 and 16 of 20 (at 128) | `top-quick-128`, `slice-quick-128` |
+| Bench on the RTL and the netlists | every run passes | 12 of 12 on the RTL with the chained picks; every run on the slice's synthesized and routed netlists at 128 partitions | `top-quick-chain`, `slice-signoff-8` (gatesim) |
+| Coverage, lines and branches | 90% at each level | top 100% and 99.58%, slice 100% and 100% (at 128) | `top-quick-chain`, `slice-signoff-8` |
+| Mutants (30 drawn, 20 control) | 85% and 70% caught | top 28 of 30 and 20 of 20, slice 30 of 30 and 16 of 20 (at 128) | `top-quick-chain`, `slice-signoff-8` |
 | Protocol models | no error, weak variants fail | passed | `make model` |
-| Slice cells | locked planned size 56,000 (1.5 times allowed) | 37,704 synthesized at 128 partitions (45,128 at 256) | `slice-place-3`, `slice-signoff-3` (size) |
-| Top cells | locked planned size 34,000 (1.5 times allowed) | 50,594 synthesized, 85,472 placed, 93,062 routed | `top-place-16`, `top-route-2` |
-| Slice setup slack at SS, placed | no worse than -47 ps | +34.54 ps at 128 partitions (+30.15 ps at 256); +3.50 ps after the tree at 128 | `slice-place-3`, `slice-place-2` |
-| Top setup slack at SS, placed | no worse than -47 ps | -75.1 ps, total -206.2 ps (missed: the new AXI head fence moved the miss to a merge's `sent_q`); -29.6 ps after the tree. The run before met it: -35.6 ps (`top-place-15`) | `top-place-16` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, goals, faults) | `slice-signoff-6` |
-| Slice setup and hold, routed, SS and FF | no miss | setup +18.3 ps, hold +5.7 ps after the ECO stage (-29.8 ps before it) | `slice-eco-5`, `slice-signoff-6` |
-| Slice slew, routed | 320 ps at SS | none over, worst 307 ps after the ECO stage (88 pins over, worst 379.0 ps, before it) | `slice-signoff-6` |
-| Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean, also on the ECO result | `slice-signoff-3`, `slice-signoff-6` |
-| Slice utilization | 46% (own tolerance 2 points) | 44.1% at global placement at 128 partitions; 44.90% routed at 256 | `make slice-check` in `slice-place-3`, `make check-utilization` on `slice-route-2` |
-| Channels between slices | at most 12 um | 11.934 um | `make check-channels` on `top-place-1` |
-| Spine global route overflow | none | 0 on every layer, with 17,667 nets of 100 um or more on M4 to M7, in 8.0 minutes with 8 threads; also 0 in `top-place-15`'s route on the stock layers | `top-route-1` (global route) |
-| Top detailed route | no violation | 73,784 violations left after the first pass (the stage ends there), nine tenths in the spine's west 400 um | `top-route-2` |
-| Slice clock insertion, skew | about 230 ps, 40 ps (plan) | registers at 240 to 295 ps at SS (spread 55 ps), 151 to 206 ps at FF (`slice-signoff-1`); port registers at a mean of 268.8 ps at SS, within 38.3 ps of it (`slice-signoff-3`) | `slice-signoff-1`, `slice-signoff-3` |
-| Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | missed on the first routed top: 417.4 to 762.4 ps, skew 266.1 ps at SS; 300.9 to 561.3 ps, skew 203.5 ps at FF (flat, every register and macro pin of both levels) | `make check-clock-insertion` on `top-route-2` |
-| SLVT share | at most 35% | slice 5.41% (ECO result), top 10.11%, overall 6.29% | `make check-slvt` on `slice-eco-5`, `top-route-2` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.32%, top open (no routed top) | `slice-signoff-3` |
-| Scan shift, every chain | shifts its length | passes: the slice's 8 chains and the top's 16, on the routed top | `make scan-shift` on `slice-eco-5`, `top-route-2` |
-| Four-state reset | no control output unknown | passes on the same databases | `make four-state` on `slice-eco-5`, `top-route-2` |
-| Flat timing across the levels | clean | missed on the first routed top: func SS -273.3 ps (786 endpoints), func FF hold -89.5 ps (5,588), shift SS +5,634.3 ps, shift FF hold -255.9 ps (144; FIFO pointers into their synchronizers) | `make check-flat-timing` on `top-route-2` |
+| Slice cells | locked planned size 56,000 (1.5 times allowed) | 37,704 synthesized, 43,381 routed at 128 partitions (45,128 synthesized at 256) | `slice-route-3`, `slice-signoff-8` (size) |
+| Top cells | locked planned size 34,000 (1.5 times allowed) | 50,505 synthesized, 79,963 placed at 128 partitions with the chained picks (50,594, 85,472 and 93,062 routed at 256) | `top-route-3`, `top-route-2` |
+| Slice setup slack at SS, placed | no worse than -47 ps | +34.60 ps at 128 partitions (+30.15 ps at 256); +3.50 ps after the tree | `slice-route-3`, `slice-place-2` |
+| Top setup slack at SS, placed | no worse than -47 ps | missed: -155.6 ps at 128 partitions, one endpoint (a merge's `complete_q` through the idle AND tree into job control's `near_idle_q`); -2.36 ps after the tree's repair, -63.4 ps on the global route after its repair (3 endpoints). At 256: -75.1 ps (`top-place-16`), -35.6 ps (`top-place-15`) | `top-route-3` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS at 128 partitions, 27 checks passed, 7 not applicable (frozen, antenna, rebuilt, levels, goals, faults, and record, which the run wrote) | `slice-signoff-8` |
+| Slice setup and hold, routed, SS and FF | no miss | setup +7.8 ps, hold +5.4 ps after the ECO stage (-5.4 ps in the ECO stage's own timing before it) | `slice-route-3`, `slice-signoff-8` |
+| Slice slew, routed | 320 ps at SS | none over after the ECO stage (77 pins over, worst 363.1 ps, before it) | `slice-route-3`, `slice-signoff-8` |
+| Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean on the ECO result at 128 partitions | `slice-signoff-8` |
+| Slice utilization | 46% (own tolerance 2 points) | 46.23% routed (ECO result) at 128 partitions; 44.1% at global placement | `make check-utilization` on `slice-route-3`, `make slice-check` in `slice-place-3` |
+| Channels between slices | at most 12 um | 11.610 um at 128 partitions (11.934 um at 256) | `make check-channels` on `top-route-3` |
+| Spine global route overflow | none | 0 on every layer at 128 partitions, with 13,022 nets of 100 um or more on M4 to M7 (17,667 at 256, also 0) | `top-route-3`, `top-route-1` |
+| Top detailed route | no violation | 58,266 violations left after the first pass (the stage ends there), nearly half in the line-buffer fences' band of the spine's west 400 um; 73,784 at 256 partitions | `top-route-3`, `top-route-2` |
+| Slice clock insertion, skew | about 230 ps, 40 ps (plan) | port registers at a mean of 251.3 ps at SS, within 36.2 ps of it, and 161.1 ps within 43.6 ps at FF, at 128 partitions; at 256, registers at 240 to 295 ps at SS | `slice-signoff-8`, `slice-signoff-1` |
+| Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | missed at 128 partitions: 371.0 to 639.9 ps, skew 196.7 ps at SS; 268.7 to 459.8 ps, skew 139.6 ps at FF (flat, every register and macro pin of both levels); 762.4 ps and 266.1 ps at SS on the first routed top | `make check-clock-insertion` on `top-route-3`, `top-route-2` |
+| SLVT share | at most 35% | slice 5.25% (ECO result), top 10.45%, overall 6.32% at 128 partitions | `make check-slvt` on `slice-route-3`, `top-route-3` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.33% at 128 partitions; top not measured (the ir check stopped on the spare cells' unjoined supply pins in `top-signoff-3`) | `slice-signoff-8` |
+| Scan shift, every chain | shifts its length | passes: the slice's 8 chains (longest 1,125 flops) and the top's 16 (longest 8,993), on the routed top at 128 partitions | `make scan-shift` on `slice-route-3`, `top-route-3` |
+| Four-state reset | no control output unknown | passes on the same databases (15 control outputs of the top known in all 117 samples) | `make four-state` on `slice-route-3`, `top-route-3` |
+| Flat timing across the levels | clean | missed at 128 partitions: func SS -29.6 ps (8 endpoints, merge 0's W data and lane selects), func FF hold -53.3 ps (4,499 endpoints, the dealers' spare data first), shift SS +5,919.6 ps, shift FF hold -289.4 ps (121; the response FIFO's pointers into their synchronizers). On the first routed top: func SS -273.3 ps (786 endpoints) | `make check-flat-timing` on `top-route-3`, `top-route-2` |
 
 ## RTL freeze
 
@@ -89,88 +86,84 @@ synthesis (37,434 against 45,124), and the slice then holds four data macros
 the top die follows from it at 943.488 by 468.72 um. Every layout figure
 below that names a run before `slice-place-3` was made at 256 partitions.
 
+A second change joins the merges' picks in a chain from the east (the merge
+and its lane), in place of one AND gate per bit beside the W registers,
+because two thirds of the first detailed route's violations lay where the
+four picks of each port ran west side by side (runs/top-route-2.rst,
+runs/top-route-3.rst). The function is unchanged: the bench and the mutants
+pass as before.
+
 ## Status
 
 The design is not signed off as a whole, but the slice is: the full
-`signoff run` of its ECO result ended in SIGNOFF PASS (`slice-signoff-6`:
-28 checks passed, 6 not applicable). The slice is routed, has GDS and has
-been through the full `signoff run` six times. Its ECO stage (`make slice-eco`,
-runs/slice-eco-1.rst) swaps two cells to SLVT, splits the scan enable net of
-one bank and routes every signal net again along its guide, which closes
-the setup path (-29.8 to +18.3 ps) and the scan enable slew (88 pins over to
-none). The first sign-off of the ECO result (`slice-signoff-5`) passed 27
-checks and failed only `record` on the new slack figure, which was then
-recorded in runs/signoff.csv, and the second passed.
+`signoff run` of its ECO result at 128 partitions ended in SIGNOFF PASS
+(`slice-signoff-8`: 27 checks passed, 7 not applicable), after a run that
+failed only `record`, whose figures were still those of 256 partitions
+(`slice-signoff-7`). The slice was rebuilt at 128 partitions with the
+committed flow (`slice-route-3`): its detailed route ended clean in 31
+minutes, and its ECO stage took setup from -5.4 to +4.2 ps and the pins over
+the slew limit from 77 to none (runs/slice-route-3.rst).
 
-The top has been through every stage to GDS once (`top-route-2`, at 256
-partitions): placed on its designed floorplan, its own clock tree built,
-routed globally with no overflow, then routed in detail for one pass, which
-leaves violations, filled, extracted and streamed out with the eight ECO
-slices. Its sign-off (`top-signoff-1`, `top-signoff-2`, `top-signoff-3`) is
-open. The first full run passed lock, size, design, bench, equiv, coverage,
-rtl, gatesim, mutants, macros and placement, failed structure and crossings
-(entries missing from the configuration, since added, with which
-`top-signoff-2` passes both) and grid, and was stopped in drc. The checks
-that it had not reached then ran on their own: parasitics and corners pass,
-and slack, electrical and lvs fail; lvs finds 2,726 shorts, among them VDD
-to VSS, where the router left violations (runs/top-route-2.rst). What is open now:
+The top was rebuilt on the slice's new views with the merges' picks chained
+(`top-route-3`, runs/top-route-3.rst): placed on its designed floorplan,
+its own clock tree built, routed globally with no overflow, routed in detail
+for one pass, which leaves violations, then filled, extracted and streamed
+out with the eight ECO slices. The first top, at 256 partitions, went
+through every stage to GDS once (`top-route-2`) and through sign-off
+(`top-signoff-1` to `top-signoff-3`). What is open now:
 
-- The design is now at 128 partitions, but neither level has been rebuilt
-  at 128 past the slice's clock tree (`slice-place-3`). The slice needs its
-  route, ECO stage, views and sign-off again, and the top its whole flow on
-  the new views; every layout and sign-off figure above that names an
-  earlier run is of 256 partitions.
-- The top's detailed route stops after its first pass, which leaves 73,784
-  violations (1 h 22 min on 14 threads, 34.3 GB). Nine tenths lie in the
-  spine's west 400 um, two thirds of them in the bands beside the slices'
-  port edges where each row's line-buffer fences stand, so the flush links
-  and the W data share narrow bands while the spine's centre carries a third
-  as much (runs/top-route-2.rst). The second pass of `top-route-1` had done
-  10% of its work after 45 minutes, so the fences' place and height come
-  before another full route.
-- The top's timing is far from met. Flat timing on the routed top reads
-  -273.3 ps at SS in func (786 endpoints), on the W data paths, where a
-  lane's select drives 72 gates through one inverter and the lane gates
-  (AOI22x1, AND4x1) drive long wires through BUFx3 repeaters at up to 648 ps
-  of slew, over the library's limit. Hold reads -89.5 ps at FF in func and
-  -255.9 ps in shift, where the FIFO pointers meet their synchronizers with
-  the `sched_clk` tree about 250 ps ahead of `core_clk`'s. The scan enable's
-  fan-out is a chain of about 150 buffers (10.2 ns from the pin), which only
-  the flow times, since sign-off holds the enable constant.
-- Clock insertion and skew, flat on the routed top: up to 762.4 ps and
-  266.1 ps of skew at SS, against 595 and 100 ps. The east slices of each row
-  see their clock 55 ps before the west ones, and the latest sinks are the
-  merges' line-buffer registers behind their clock gates.
-- The top's grid check failed on 160 supply pins of the spare cells, which
-  were added after the grid's last connection while they were dont_touch,
-  and on 96 cells of the rows along the die's south and north edges, whose
-  VSS rails lay half outside the die. The flow now joins the spares and
-  drops those two rows (commit 2810cc7), which the next top build will
-  show.
-- The flow holds `test_mode` at 0 by case analysis, so its repair never
-  buffered that net, and sign-off's electrical check reads 13.59 ns of slew
-  on it at SS; 5,352 pins are over the 320 ps limit in all, most on the
-  merges' lanes.
-- Sign-off's drc check was not run to its end at the top. It cuts 1,253
-  windows of 10 um (a fifth of the die), and after 21 minutes with 10 jobs
-  114 had run, so a whole run needs about four hours; it was stopped so
-  that the other checks could run (`top-signoff-1`).
-- The new AXI head fence put the top's placed slack at -75.1 ps
-  (`top-place-16`), over the 47 ps allowed at placement, by moving the miss
-  to a merge's `sent_q` beside the lanes; the tree's repair took it to
-  -29.6 ps.
-- The ECO stage raised the slice's mean insertion from 268.8 to 280.8 ps,
-  because signal wires may now pass the 20 clock root nets at normal
-  spacing (246 such wires against 4), which the deck accepts but the nets'
-  double-spacing rule was meant to prevent.
-- The slice's registers are clocked 240 to 295 ps after its pin at SS, up to
-  65 ps over the plan's 230 ps, and spread over 55 ps against the plan's 40 ps.
+- The top at 128 partitions has not been through sign-off. Every top
+  sign-off figure in this list that names `top-signoff-1` to
+  `top-signoff-3` is of the first top, at 256 partitions.
+- The top's detailed route stops after its first pass, which left 58,266
+  violations on `top-route-3` (1 h 8 min on 14 threads), against 73,784 on
+  `top-route-2`. The report lists 51,349 of them (at most 10,000 of a kind):
+  47% lie in the line-buffer fences' band of the spine's west 400 um (40 to
+  85 um off its centre line), 18% in the west strip, 10% near the centre
+  line and 17% in the stage bands, so the violations now follow the fences
+  themselves rather than the bands beside the slices' port edges. The
+  chained picks and the moved line-buffer fences took the spine's long nets
+  from 17,667 to 13,022 and the setup miss on the global route from -475.2
+  to -63.4 ps, but not the router's violations to a count that it converges
+  from in a few passes.
+- The placed top misses the 47 ps allowed at placement: -155.6 ps on one
+  path, a merge's idle term through job control's AND tree into
+  `near_idle_q` (`top-route-3`); the tree's repair took it to -2.36 ps and
+  the global route's repair left -63.4 ps on three endpoints. Registering
+  each merge's idle term in the merge is the fix, an RTL change.
+- Flat timing on the routed top at 128 partitions (`top-route-3`) misses
+  by less: -29.6 ps of setup at SS in func on 8 endpoints (merge 0's W data
+  and lane selects), against -273.3 ps on 786 on `top-route-2`. Hold misses
+  by -53.3 ps at FF in func (4,499 endpoints, worst the dealers' spare data
+  registers) and by -289.4 ps in shift (121 endpoints, the response FIFO's
+  read pointer into its synchronizer's first stage, with `sched_clk`'s tree
+  about 250 ps ahead of `core_clk`'s). The route stage repairs no hold, and
+  the top has no ECO stage yet.
+- Clock insertion and skew, flat on the routed top at 128 partitions: up
+  to 639.9 ps with 196.7 ps of skew at SS, and 139.6 ps of skew at FF,
+  against 595 and 100 ps (762.4 and 266.1 ps on `top-route-2`). The tree
+  builder's own estimate before routing was 566.1 ps with 44.2 ps of skew;
+  where the routed top departs from it has not been traced yet.
+- The rows along the die's south and north edges stay, with their cells'
+  VSS rails half outside the die, which the grid check failed on the first
+  top (96 cells, `top-signoff-1`): destroying the rows broke the
+  legalizer's region check (DPL-0008), and blocking them made the global
+  placer diverge (runs/top-route-3.rst). The spare cells now join the supply
+  nets, which sign-off has not yet confirmed on a top.
+- The flow now buffers `test_mode` (13.59 ns of slew on the first top,
+  `top-signoff-3`) and repairs slew on the global route's wires with 10%
+  margins; sign-off has not yet read the electrical check on a top built so.
+- The scan enable's fan-out at the top is built by the placer's repair as a
+  chain of buffers (about 150 on `top-route-1`, 10.2 ns from the pin), which
+  only the flow times, since sign-off holds the enable constant.
+- Sign-off's drc check has not run to its end at the top: it cuts 1,253
+  windows of 10 um on the first top, about four hours with 10 jobs.
 - The slice flushes a line within 8 cycles of its last append only while no
   append takes the line's banks. With uniform keys it took up to 10 cycles,
   because appends win every bank conflict (doc/design_review.rst, open
   weaknesses).
 - Mutant survivors that no run catches: at the top, in the last draw (RTL
-  of `top-place-14`), an inverted clock at one merge line-buffer gate (the
+  with the chained picks, `top-quick-chain`), an inverted clock at one merge line-buffer gate (the
   data is steady for the whole cycle, so a zero-delay simulation cannot see
   it) and fetcher 1's done flag held high in job control's near idle term
   (a slice stays busy until its rows arrive, which keeps the job open; a
