@@ -590,3 +590,13 @@ FF. A dash means the stage did not produce the figure.
      - 58,266 after the first pass
      - -
      - 50,505 synthesized; 79,963 placed
+   * - top-signoff-4
+     - rpu_top
+     - signoff run of every check but drc on top-route-3 (started after the route; not ended when recorded)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, placement pass; grid fails (93 edge-row VSS pins); the rest not ended

@@ -112,9 +112,13 @@ out with the eight ECO slices. The first top, at 256 partitions, went
 through every stage to GDS once (`top-route-2`) and through sign-off
 (`top-signoff-1` to `top-signoff-3`). What is open now:
 
-- The top at 128 partitions has not been through sign-off. Every top
-  sign-off figure in this list that names `top-signoff-1` to
-  `top-signoff-3` is of the first top, at 256 partitions.
+- The top at 128 partitions has not been through a whole sign-off run.
+  `top-signoff-4`, every check but drc on `top-route-3`, had passed lock,
+  size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants
+  and placement, and failed grid, when this was written; its other checks
+  had not ended. Every top sign-off figure in this list that names
+  `top-signoff-1` to `top-signoff-3` is of the first top, at 256
+  partitions.
 - The top's detailed route stops after its first pass, which left 58,266
   violations on `top-route-3` (1 h 8 min on 14 threads), against 73,784 on
   `top-route-2`. The report lists 51,349 of them (at most 10,000 of a kind):
@@ -148,8 +152,10 @@ through every stage to GDS once (`top-route-2`) and through sign-off
   VSS rails half outside the die, which the grid check failed on the first
   top (96 cells, `top-signoff-1`): destroying the rows broke the
   legalizer's region check (DPL-0008), and blocking them made the global
-  placer diverge (runs/top-route-3.rst). The spare cells now join the supply
-  nets, which sign-off has not yet confirmed on a top.
+  placer diverge (runs/top-route-3.rst). On `top-route-3` the grid check
+  finds 93 such pins and shapes cut off from VSS, and the spare cells'
+  supply pins, 160 on no net on the first top, now pass (`top-signoff-4`,
+  a run of every check but drc that had not ended when this was written).
 - The flow now buffers `test_mode` (13.59 ns of slew on the first top,
   `top-signoff-3`) and repairs slew on the global route's wires with 10%
   margins; sign-off has not yet read the electrical check on a top built so.
