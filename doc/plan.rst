@@ -237,14 +237,24 @@ skid entry. The read thus depends on registers alone, and ``rsp_ready`` does
 not reach the FIFO's pointers or its empty flag. The output register loads
 from the skid entry first.
 
-Job control registers the AND of its near idle terms (each fetcher done,
-each dealer and merge empty, slices 0, 1, 4 and 5 not busy) once, because
-the slices' ``busy`` bits cross up to 900 um of the die. The ``busy`` bits of
-the four far slices (2, 3, 6 and 7) are ORed and registered once on their
-way, half across the die. A second register joins the two terms, so every
-term lags by two cycles, and completion waits for ten idle cycles of it. These span the eight cycles of the terms
-that cover the delay of ``busy`` through the slice and its spine stage, and
-the two cycles of lag.
+Each merge registers its own idle term (no complete or partial line, no AW
+or W beat waiting, no write unanswered) beside the line states that it reads.
+Job control registers the AND of its other near idle terms (each fetcher
+done, each dealer empty, slices 0, 1, 4 and 5 not busy) once, because the
+slices' ``busy`` bits cross up to 900 um of the die, and a second register
+joins them with the merges' terms. The ``busy`` bits of the four far slices
+(2, 3, 6 and 7) are ORed and registered once on their way, half across the
+die, and twice in job control. A last register joins the near and far terms,
+so the near terms lag by three cycles and the far ones by four, and
+completion waits for ten idle cycles of them. These span the eight cycles of
+the terms that cover the delay of ``busy`` through the slice and its spine
+stage, and the two cycles of lag that the terms had before the merges'
+register. A lag that every term shares does not change which transfers the
+window spans: a transfer from one unit to the next is missed only if the gap
+in which neither shows it exceeds the window plus the first unit's lag less
+the second's, and the merges' register added one cycle to every term's lag.
+The merges' register was added after freeze, because the merges' idle AND
+tree and the wire to job control missed placed timing on ``top-route-3``.
 
 Because the scan flip-flop has only QN, a register that drives another
 register or a port needs an inverter in every bit. The links between the

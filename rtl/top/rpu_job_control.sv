@@ -87,6 +87,8 @@ module rpu_job_control (
   logic        near_idle_q;
   logic        units_idle_q;
   logic        far_busy_q;
+  logic        far_busy_late_q;
+  logic        near_units_idle_q;
   logic [3:0]  quiet_q;
   logic        read_error_q;
   logic        write_error_q;
@@ -278,19 +280,26 @@ module rpu_job_control (
 
   // Detect completion. The far slices' busy bits are registered once more on
   // their way, half across the die, which adds one cycle to the quiet window.
+  // Each merge registers its own idle term, so every other term passes one
+  // register more here to match, and each lags by one cycle more than it did
+  // before that register. The lags differ among the terms as they did, so
+  // the quiet window spans the same transfers, and completion comes one
+  // cycle later.
   always_ff @(posedge clk) begin
     far_busy_q <= slice_busy[2] | slice_busy[3] | slice_busy[6] | slice_busy[7];
+    near_units_idle_q <= (&fetch_done) & (&dealer_empty)
+                       & ~(slice_busy[0] | slice_busy[1] | slice_busy[4] | slice_busy[5]);
   end
 
-  // Register the near terms as well, so that the far term meets them in one
-  // gate beside job control and every term lags by the same two cycles
+  // Join the near terms, so that the far term meets them in one gate beside
+  // job control
   always_ff @(posedge clk) begin
-    near_idle_q <= (&fetch_done) & (&dealer_empty) & (&merge_empty)
-                 & ~(slice_busy[0] | slice_busy[1] | slice_busy[4] | slice_busy[5]);
+    far_busy_late_q <= far_busy_q;
+    near_idle_q <= near_units_idle_q & (&merge_empty);
   end
 
   always_ff @(posedge clk) begin
-    units_idle_q <= near_idle_q & ~far_busy_q;
+    units_idle_q <= near_idle_q & ~far_busy_late_q;
   end
 
   assign all_idle = (phase_q == PHASE_RUN) & units_idle_q;

@@ -335,10 +335,15 @@ module rpu_merge #(
     end
   end
 
-  assign merge_empty = (complete_q == '0)
-                     & (partial_q == '0)
-                     & ~awvalid
-                     & ~wvalid
-                     & (outstanding_q == 16'd0);
+  // Register the idle term here, beside the line states that it reads, so
+  // that its AND tree and the wire to job control take a cycle each. Job
+  // control registers its other terms once more to match.
+  always_ff @(posedge clk) begin
+    merge_empty <= (complete_q == '0)
+                 & (partial_q == '0)
+                 & ~awvalid
+                 & ~wvalid
+                 & (outstanding_q == 16'd0);
+  end
 
 endmodule
