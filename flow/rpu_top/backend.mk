@@ -29,6 +29,10 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CTS_DELAY_STEP = 25
+# Clock nets whose pins span this many um or more get the double-width,
+# double-spacing rule; the local nets of the trees below the gates keep the
+# default rule
+export TOP_CLOCK_RULE_UM = 50
 
 # Global route
 # The floorplan stores the platform's layer derating, so the top's own layers

@@ -676,17 +676,49 @@ proc report_tree {} {
 }
 report_tree
 
-# Give every clock net the double-width, double-spacing rule on the layers
-# that the clock routes on
+# Give the long clock nets the double-width, double-spacing rule on the
+# layers that the clock routes on, and leave the local ones on the default
+# rule. With the rule on every clock net, a third of the detailed route's
+# violations in the line buffers' band touched the nets of the trees below
+# the merges' line gates (top-route-3), of which 2,754 of 3,471 span less
+# than 25 um, while the slice, whose clock nets keep the default rule on the
+# same layers, routes clean. The long nets, the trunk, the H-tree and the
+# gates' feeds, keep the rule.
 create_ndr -name clock_double -width {M1:M3 *1 M4:M9 *2} -spacing {M1:M3 *1 M4:M9 *2}
 assign_ndr -ndr clock_double -all_clocks
+proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    return [flow::um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
 set ruled 0
+set local 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    if {[pin_span $net] < $::env(TOP_CLOCK_RULE_UM)} {
+        $net setNonDefaultRule NULL
+        incr local
+    } else {
         incr ruled
     }
 }
-puts "clock tree: double-width rule on $ruled clock nets"
+if {!$ruled || !$local} {
+    flow::fail "clock tree: the rule split found $ruled long and $local local clock nets"
+}
+puts "clock tree: double-width rule on $ruled clock nets of $::env(TOP_CLOCK_RULE_UM) um or more, default rule on $local"
 
 # Repair setup and hold against the built tree, with the port budgets read
 # again so that they follow it

@@ -11,6 +11,15 @@
 
 source $::env(TOP_FLOW)/route.tcl
 
+# M2 also carries the cells' pin access, which the global route does not
+# count: on top-route-3 it held 21.9% of the global route's wire but 41% of
+# the detailed route's violations (shorts, end-of-line keep-outs and
+# spacing), so half of its tracks are kept from the global route. This is
+# set here, before the global route alone: set in route.tcl, which the global
+# placer's routability mode reads too, it inflated the cells by 54% and the
+# placer diverged in the line buffer fence lines_1_3 (GPL-0305).
+set_global_routing_layer_adjustment M2 0.50
+
 namespace eval ::rpu_top_route {
     variable promoted {}
 }
