@@ -33,6 +33,24 @@ export CTS_DELAY_STEP = 25
 # double-spacing rule; the local nets of the trees below the gates keep the
 # default rule
 export TOP_CLOCK_RULE_UM = 50
+# Balance the sched_clk registers to the core_clk registers' latest mean, so
+# that in shift mode, where one tester clock drives both, the FIFO pointers
+# and words that cross between them meet hold. With each clock balanced on
+# its own, sched_clk reached its registers about 350 ps before core_clk, and
+# sign-off read hold at -377.9 ps there in shift at SS (top-route-3,
+# top-signoff-5). Balanced, the worst hold in shift at SS on the global
+# route's wires went from -138.0 ps (a FIFO synchronizer's register) to
+# -6.6 ps (top-route-4 against top-route-5).
+export TOP_SCHED_TO_CORE = 1
+# The repair after the tree has no hold margin. With none, hold read -2.2 ps
+# after the tree and -30.2 ps at FF in sign-off on the routed top
+# (top-route-3, top-signoff-5), mostly on scan inputs between neighbouring
+# registers, where the 3,613 failing endpoints missed by 4.8 ps on average.
+# A margin of 20 ps took 21,691 hold buffers, against 3,839 with none; one
+# of 10 ps took 13,336, after which hold read -21.7 ps and setup -22.1 ps,
+# and a register that the tree had reached by 366.2 ps at FF was reached at
+# 482.8 ps (top-route-5a and 5b, stopped after the tree). The hold misses of
+# the routed top are left to a round on the routed database.
 
 # Global route
 # The floorplan stores the platform's layer derating, so the top's own layers

@@ -583,6 +583,12 @@ dict for {name mean} $means {
         dict set targets $domain $mean
     }
 }
+if {$::env(TOP_SCHED_TO_CORE)} {
+    if {[dict get $targets sched_clk] > [dict get $targets core_clk]} {
+        flow::fail "clock tree: sched_clk's latest mean lies after core_clk's"
+    }
+    dict set targets sched_clk [dict get $targets core_clk]
+}
 dict for {domain target} $targets {
     puts [format "clock tree: %s target %.1f ps at %s" $domain $target $slow_corner]
 }
