@@ -78,7 +78,10 @@ Findings of the first review
        and 335.0 to 519.3 ps at FF, skew 127.6 ps; on the first routed top
        (``top-route-2``) it reads 417.4 to 762.4 ps at SS, skew 266.1 ps,
        and 300.9 to 561.3 ps at FF, skew 203.5 ps: over the cap and the
-       skew limit (doc/integration.rst)
+       skew limit (doc/integration.rst); at 128 partitions
+       (``top-route-4``) 379.0 to 639.9 ps at SS, skew 187.2 ps, of which
+       103.3 ps is each slice's own spread over all its sinks and about
+       50 ps the top's registers standing after the slices' mean
    * - DR-6
      - The spine's west end carries about 4,930 signals, more than a 170 um
        spine can take on M4 and M6.
@@ -101,7 +104,11 @@ Findings of the first review
        (128 partitions, the merges' picks chained, the fences moved half
        way into the spine's halves): 13,022 long nets, no overflow on any
        layer, 3.59 million um of wire; its detailed route's first pass left
-       58,266 violations (runs/top-route-3.rst)
+       58,266 violations (runs/top-route-3.rst); ``top-route-4`` (the
+       clock rule on long clock nets only, half of M2 kept from the global
+       route): 14,104 long nets, no overflow on any layer, 3.61 million um
+       of wire; its detailed route's first pass left 44,975 violations,
+       half of them in the line-buffer fences' band (runs/top-route-4.rst)
    * - DR-7
      - A 100 um bump pitch gives about 3% drop at the top alone.
      - serious
@@ -157,8 +164,12 @@ Findings of the first review
        on the routed top (``top-route-2``) every chain shifts again, and
        shift-mode hold reads -255.9 ps at FF
        (the worst a FIFO pointer, launched with the ``sched_clk`` tree about
-       250 ps ahead of ``core_clk``'s); the top's sign-off shift timing has
-       not run
+       250 ps ahead of ``core_clk``'s); at 128 partitions sign-off's shift
+       hold read -377.9 ps at SS on ``top-route-3`` (``top-signoff-5``) and
+       flat shift hold -274.2 ps at FF on ``top-route-4``, and with
+       ``sched_clk`` balanced to ``core_clk`` the worst shift hold on the
+       global route's wires went from -138.0 to -6.6 ps at SS
+       (``top-route-5``, runs/top-route-4.rst)
    * - DR-13
      - At 256 partitions all partitions start on line 0, so early appends
        crowd banks 0 to 3 and the queue fills at start-up.

@@ -36,12 +36,13 @@ Liberty view, written from the routed slice of ``slice-route-1``).
 The project's flat insertion and skew check (``make check-clock-insertion``)
 reads every register and macro clock pin of both levels from the top's
 ``core_clk`` pin, on the extracted wires of both levels. The figures below
-are those of the routed top at 128 partitions (``top-route-3``), whose
+are those of the routed top at 128 partitions (``top-route-4``), whose
 detailed route left violations after its first pass, so they will move once
 the top routes clean. The first routed top, at 256 partitions
-(``top-route-2``), read 417.4 to 762.4 ps with 266.1 ps of skew at SS.
+(``top-route-2``), read 417.4 to 762.4 ps with 266.1 ps of skew at SS, and
+``top-route-3`` read 371.0 to 639.9 ps with 196.7 ps at SS.
 
-.. list-table:: Flat clock arrival, ``top-route-3``
+.. list-table:: Flat clock arrival, ``top-route-4``
    :header-rows: 1
 
    * - Clock, corner
@@ -51,37 +52,46 @@ the top routes clean. The first routed top, at 256 partitions
      - Insertion
      - Skew
    * - ``core_clk``, SS
-     - 97,492
-     - 371.0 ps
-     - 504.1 ps
+     - 97,496
+     - 379.0 ps
+     - 494.9 ps
      - 639.9 ps
-     - 196.7 ps
+     - 187.2 ps
    * - ``core_clk``, FF
-     - 97,492
-     - 268.7 ps
-     - 361.3 ps
-     - 459.8 ps
-     - 139.6 ps
+     - 97,496
+     - 276.9 ps
+     - 353.7 ps
+     - 457.3 ps
+     - 128.1 ps
    * - ``sched_clk``, SS
      - 783
-     - 169.6 ps
-     - 198.8 ps
-     - 225.2 ps
-     - 26.1 ps
+     - 160.8 ps
+     - 182.8 ps
+     - 218.7 ps
+     - 28.6 ps
    * - ``sched_clk``, FF
      - 783
-     - 112.6 ps
-     - 136.8 ps
-     - 157.8 ps
-     - 26.2 ps
+     - 108.1 ps
+     - 123.4 ps
+     - 144.9 ps
+     - 18.2 ps
 
 Insertion is the latest arrival with the 5% late derate, skew the spread of
 the arrivals taken midway between early and late. So ``core_clk`` misses
 the specification's cap of 595 ps by up to 45 ps and its 100 ps skew by
-97 ps at SS, and its skew by 40 ps at FF; on the first routed top the
-latest sinks were the merges' line-buffer registers behind their clock
-gates. The controllers' owners should not rely on these figures until the
-top routes clean and the check passes.
+87 ps at SS, and its skew by 28 ps at FF. By level, at SS: the top's 25,464
+sinks lie at 499.0 to 593.9 ps (mean 533.9 ps) and each slice's 9,004 at
+about 407 to 522 ps (mean about 481 ps), so each slice spreads by 103.3 ps
+over all its sinks, its SRAM clock pins earliest, while its port registers
+lie within 36.2 ps (``slice-signoff-8``), and the top's registers stand
+about 50 ps after the slices' mean. The controllers' owners should not rely
+on these figures until the top routes clean and the check passes.
+
+On ``top-route-4`` the ``sched_clk`` registers are balanced on their own,
+about 350 ps ahead of ``core_clk``'s. The committed flow now pads them to
+``core_clk``'s latest mean for shift mode (``top-route-5``, routed globally
+only), which will move ``sched_clk``'s figures to about 534 to 557 ps at SS
+on estimated wires.
 
 AXI ports
 ---------

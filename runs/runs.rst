@@ -600,3 +600,53 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, placement pass; grid fails (93 edge-row VSS pins); the rest not ended
+   * - top-signoff-5
+     - rpu_top
+     - signoff run of the checks that top-signoff-4 had not ended, on top-route-3; stopped after corners, to free the machine for top-route-4
+     - -29.6 (func SS, 11 endpoints)
+     - -
+     - -30.2 at FF in func (3,613 endpoints); -377.9 at SS in shift (a FIFO pointer into its synchronizer)
+     - -
+     - -
+     - -
+     - crossings, power, parasitics and corners pass; lvs fails (2,375 shorts, 1 open on an edge-row VSS pin), electrical fails (339 pins over 320 ps of slew at SS, worst 427 ps), slack fails; macros, routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record not run
+   * - top-quick-idle
+     - rpu_top
+     - signoff --only lock,design,bench,coverage,mutants with the merges' idle terms registered
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all pass; mutants 29 of 30 and 20 of 20 (survivor: the inverted clock at a merge line-buffer gate); coverage 100% and 99.58%
+   * - top-route-4
+     - rpu_top
+     - idle terms registered, clock rule on long clock nets only, half of M2 kept from the global route: synthesis to GDS, detailed route ends after its first pass (14 threads); a first start diverged in global placement (GPL-0305)
+     - -26.7 placed (1 endpoint); +0.09 after the tree; -51.6 on the global route after its repair
+     - -299.7 on the global route
+     - -2.20 after the tree; -18.6 on the global route
+     - 0
+     - 44,975 after the first pass
+     - -
+     - 50,718 synthesized; 79,586 placed; 88,865 routed
+   * - top-route-5a, top-route-5b
+     - rpu_top
+     - top-route-4's placement, tree with sched_clk balanced and hold margins of 20 and 10 ps; stopped after the tree
+     - -22.05 after the tree (5b)
+     - -
+     - -21.69 after the tree (5b)
+     - -
+     - -
+     - -
+     - 21,691 and 13,336 hold buffers; margins dropped
+   * - top-route-5
+     - rpu_top
+     - top-route-4's placement, tree with sched_clk balanced to core_clk, global route; the detailed route was stopped for lack of memory
+     - -0.87 after the tree; -32.7 on the global route after its repair
+     - -168.8 on the global route
+     - -2.19 after the tree; -19.6 on the global route; shift mode -6.6 at SS (-138.0 on top-route-4)
+     - 0
+     - -
+     - -
+     - 4,509 hold buffers; 1,171 padding buffers
