@@ -650,3 +650,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 4,509 hold buffers; 1,171 padding buffers
+   * - top-signoff-6
+     - rpu_top
+     - signoff run of every check but drc on top-route-4
+     - -29.0 (func SS, 24 endpoints)
+     - -
+     - -44.2 at FF in func (5,202 endpoints); -351.9 at SS in shift
+     - -
+     - routing fails: 46 of 49 items, 3,630 shorts
+     - 16,433 (cells)
+     - SIGNOFF FAIL: 21 passed; failed routing, ir (VDD 1.9956%, VSS not in one piece), clocks (82 port registers over the skew limit), levels (the slice's report taken as stale), record (no top row); open grid, lvs (1,507 shorts), slack, electrical (224 pins over 320 ps); drc not run; power 234.28 mW

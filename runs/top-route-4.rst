@@ -190,6 +190,66 @@ registers, while the mean over all the slice's sinks is about 197 ps after
 its pin. The slice's port registers, which sign-off's port check reads,
 stay within 36.2 ps (``slice-signoff-8``).
 
+Sign-off of ``top-route-4``
+---------------------------
+
+``top-signoff-6`` ran every check but drc (``signoff run --only``, 6 jobs,
+2 h 34 min) and ended in SIGNOFF FAIL, 21 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - lock, size, design, bench, coverage, equiv, rtl, gatesim, mutants,
+       structure
+     - PASS
+     - the bench on the synthesized and final netlists from three random
+       starts and from all ones; the final netlist proved equal to the
+       synthesized one and to the RTL; mutants 29 of 30 and 20 of 20
+   * - crossings, placement, macros, power, parasitics, corners, sdc,
+       constrained, exceptions, goals, faults
+     - PASS
+     -
+   * - grid
+     - OPEN
+     - 93 pins and shapes of the edge rows cut off from VSS
+   * - lvs
+     - OPEN
+     - 1,507 shorts (2,375 on ``top-route-3``), one open on an edge-row VSS
+       pin
+   * - slack
+     - OPEN
+     - setup -29.0 ps at SS in func (24 endpoints); hold -17.7, -30.9 and
+       -44.2 ps at SS, TT and FF in func (5,202 endpoints at FF); hold in
+       shift -351.9 ps at SS and -274.2 ps at FF (the FIFO pointers into
+       their synchronizers)
+   * - electrical
+     - OPEN
+     - slew over 320 ps at 224 pins at SS, worst 412 ps (339 on
+       ``top-route-3``)
+   * - clocks
+     - FAIL
+     - 82 of 3,392 port registers more than 46.9 ps from the mean arrival
+       (worst a merge W register, 60.0 ps late at SS); clock slew 70.1 ps
+       at TT at a spare flop
+   * - routing
+     - FAIL
+     - 46 of 49 items, 3,630 shorts
+   * - ir
+     - ERROR
+     - VDD 1.9956% (limit 2%); VSS not in one piece
+   * - levels
+     - FAIL
+     - the slice's PASS report predates the top's RTL change
+   * - record
+     - ERROR
+     - runs/signoff.csv has no row for the top
+
+Its power figure is 234.28 mW, with each slice counted at the 24.4 mW of
+its own run. Every miss is listed in signoff/pending.
+
 ``top-route-5``: sched_clk balanced to core_clk
 -----------------------------------------------
 
