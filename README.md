@@ -203,8 +203,6 @@ crossings, power (234.28 mW) and the constraint checks. What is open now:
   partitions the slice's draw also left the write of a transpose half's
   upper rows held on for the lower beat, which the two beats' fixed order
   hides at the ports (runs/slice-place-3.rst).
-- The check that the new configuration test catches the old decoder is a
-  patch (tests/cases/decoder_no_rest.patch) applied by hand, not a target.
 
 ## Tools
 
