@@ -660,3 +660,13 @@ FF. A dash means the stage did not produce the figure.
      - routing fails: 46 of 49 items, 3,630 shorts
      - 16,433 (cells)
      - SIGNOFF FAIL: 21 passed; failed routing, ir (VDD 1.9956%, VSS not in one piece), clocks (82 port registers over the skew limit), levels (the slice's report taken as stale), record (no top row); open grid, lvs (1,507 shorts), slack, electrical (224 pins over 320 ps); drc not run; power 234.28 mW
+   * - slice-signoff-9
+     - rpu_slice
+     - full signoff run of the unchanged ECO slice, again after the top's RTL change, so that the top's levels check reads a current report
+     - +7.8
+     - 0
+     - +5.4
+     - -
+     - clean
+     - 6,696
+     - SIGNOFF PASS, 28 passed (record among them), 6 not applicable

@@ -53,7 +53,7 @@ those views are typical only.
 | Top cells | locked planned size 34,000 (1.5 times allowed) | 50,718 synthesized, 79,586 placed and 88,865 routed at 128 partitions (50,594, 85,472 and 93,062 at 256) | `top-route-4`, `top-route-2` |
 | Slice setup slack at SS, placed | no worse than -47 ps | +34.60 ps at 128 partitions (+30.15 ps at 256); +3.50 ps after the tree | `slice-route-3`, `slice-place-2` |
 | Top setup slack at SS, placed | no worse than -47 ps | -26.7 ps at 128 partitions, one endpoint (a spine stage's `busy` into job control's idle terms), with the merges' idle terms registered (-155.6 ps on `top-route-3` without); +0.09 ps after the tree's repair, -51.6 ps on the global route after its repair | `top-route-4` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS at 128 partitions, 27 checks passed, 7 not applicable (frozen, antenna, rebuilt, levels, goals, faults, and record, which the run wrote) | `slice-signoff-8` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS at 128 partitions, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, goals, faults); run again after the top's RTL change with the same figures | `slice-signoff-9`, `slice-signoff-8` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL at 128 partitions: 21 checks pass; routing, ir, clocks, levels and record fail, and grid, lvs, slack and electrical are open (each listed in signoff/pending); drc not run | `top-signoff-6` |
 | Slice setup and hold, routed, SS and FF | no miss | setup +7.8 ps, hold +5.4 ps after the ECO stage (-5.4 ps in the ECO stage's own timing before it) | `slice-route-3`, `slice-signoff-8` |
 | Slice slew, routed | 320 ps at SS | none over after the ECO stage (77 pins over, worst 363.1 ps, before it) | `slice-route-3`, `slice-signoff-8` |
@@ -107,7 +107,9 @@ The design is not signed off as a whole, but the slice is: the full
 `signoff run` of its ECO result at 128 partitions ended in SIGNOFF PASS
 (`slice-signoff-8`: 27 checks passed, 7 not applicable), after a run that
 failed only `record`, whose figures were still those of 256 partitions
-(`slice-signoff-7`). The slice was rebuilt at 128 partitions with the
+(`slice-signoff-7`), and again after the top's last RTL change
+(`slice-signoff-9`: 28 passed, record among them, with the same setup and
+hold slack). The slice was rebuilt at 128 partitions with the
 committed flow (`slice-route-3`): its detailed route ended clean in 31
 minutes, and its ECO stage took setup from -5.4 to +4.2 ps and the pins over
 the slew limit from 77 to none (runs/slice-route-3.rst).
@@ -168,7 +170,8 @@ crossings, power (234.28 mW) and the constraint checks. What is open now:
 - Sign-off's levels check took the slice's PASS report as stale, because it
   found `rtl/top/rpu_merge.sv` and `rtl/top/rpu_job_control.sv` changed
   since that report; the slice's GDS and its own RTL are unchanged, and its
-  run was started again on them (`slice-signoff-9`). Its record check finds no figures of the top in
+  run on them passed again (`slice-signoff-9`), which the top's next run
+  reads. Its record check finds no figures of the top in
   runs/signoff.csv: they are to be written once the top's figures settle.
 - The rows along the die's south and north edges stay, with their cells'
   VSS rails half outside the die: the grid check finds 93 pins and shapes
