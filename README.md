@@ -137,9 +137,9 @@ crossings, power (234.28 mW) and the constraint checks. What is open now:
 - The top's timing on its routed wires (`top-signoff-6`, the slices as
   their timing views): setup -29.0 ps at SS in func on 24 endpoints, the
   merges' W data from the lane selects; hold -44.2 ps at FF in func on 5,202
-  endpoints, mostly scan inputs between neighbouring registers and the
-  dealers' spare data from the R data ports, which the route stage does not
-  repair and no ECO round on the routed top repairs yet; hold in shift
+  endpoints, the worst a scan input between neighbouring registers, and at
+  SS the dealers' spare data from the R data ports first, which the route
+  stage does not repair and no ECO round on the routed top repairs yet; hold in shift
   -351.9 ps at SS, the FIFOs' pointers into their synchronizers, with
   `sched_clk`'s tree about 350 ps ahead of `core_clk`'s. The committed flow
   now balances `sched_clk` to `core_clk`, which took the worst shift hold on
@@ -171,7 +171,7 @@ crossings, power (234.28 mW) and the constraint checks. What is open now:
   found `rtl/top/rpu_merge.sv` and `rtl/top/rpu_job_control.sv` changed
   since that report; the slice's GDS and its own RTL are unchanged, and its
   run on them passed again (`slice-signoff-9`), which the top's next run
-  reads. Its record check finds no figures of the top in
+  reads. The top's record check finds no figures of the top in
   runs/signoff.csv: they are to be written once the top's figures settle.
 - The rows along the die's south and north edges stay, with their cells'
   VSS rails half outside the die: the grid check finds 93 pins and shapes
