@@ -31,8 +31,14 @@ export CTS_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CTS_DELAY_STEP = 25
 # Clock nets whose pins span this many um or more get the double-width,
 # double-spacing rule; the local nets of the trees below the gates keep the
-# default rule
-export TOP_CLOCK_RULE_UM = 50
+# default rule. At 50 um the rule also went on the 94 root nets below the
+# merges' line gates (55 to 66 um, nine pins, all inside one line buffer
+# fence), which were named in about 7,500 of the first detailed pass's
+# violations in the fences' band on top-route-4. At 100 um it stays on the
+# 32 nets of the trunk, the H-tree and the branches to the slices. On the
+# global route's wires that moved the worst func hold at BC from -19.6 to
+# -29.6 ps, between two line gates' trees (top-route-5 against top-route-6a).
+export TOP_CLOCK_RULE_UM = 100
 # Balance the sched_clk registers to the core_clk registers' latest mean, so
 # that in shift mode, where one tester clock drives both, the FIFO pointers
 # and words that cross between them meet hold. With each clock balanced on

@@ -20,6 +20,18 @@ source $::env(TOP_FLOW)/route.tcl
 # placer diverged in the line buffer fence lines_1_3 (GPL-0305).
 set_global_routing_layer_adjustment M2 0.50
 
+# Of the horizontal layers above it, M4 took 26% of the first detailed
+# pass's violations on top-route-4 and M6 3%, and in the line buffers'
+# band the global route had filled M4 to 85 to 100% of the tracks that it
+# may use, against 60 to 85% on M6. A third of M4's tracks are kept from
+# the global route, and only a sixth of M6's, so that the long nets move up.
+# On top-route-4's placement this took M4's demand from 2.37 to 2.06 million
+# track units and M6's from 1.29 to 1.57 million, with no overflow, and the
+# wire grew by 1.2%; some nets of 50 to 100 um went down to M2 instead, and
+# a chained lane pick of the W data took 25 ps longer there (top-route-6a).
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M6 0.15
+
 namespace eval ::rpu_top_route {
     variable promoted {}
 }

@@ -14,8 +14,11 @@ export TOP_LONG_NET_UM = 100
 # wires' parasitics, read back as fixed, then routes the changed nets again.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
-# Rounds of setup repair, each on the routes that the one before left
-export TOP_GRT_REPAIR_ROUNDS = 1
+# Rounds of setup repair, each on the routes that the one before left. With
+# one round, setup after the repair read -48.1 ps on top-route-6a (from
+# -86.7 ps), with the W data's chained lane picks first; a second round
+# reads the first round's new routes.
+export TOP_GRT_REPAIR_ROUNDS = 2
 # The round repairs slew and capacitance too, with a margin of 10% under the
 # Liberty limits (320 ps of slew at SS), since the detailed route's wires
 # come out longer than the guides
@@ -29,10 +32,13 @@ export CAP_MARGIN = 10
 # brought down far enough for the router to converge, the route stage stops
 # after the first pass, so that the first full pass has a routed top, a GDS
 # and a sign-off run, and the violations that it leaves are counted there.
-# The router counts its passes from 0 and runs the last one named, so 0 here
-# (1 ran a second pass on top-route-2). The pass runs on TOP_DRT_THREADS
-# threads, set by the stage's own hook.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router counts its passes from 0 and runs the last one named (1 ran a
+# second pass on top-route-2). On top-route-5 the first pass left 43,728
+# violations in 33 min on 11 threads, and the second had done a fifth of its
+# work after 11 min. With the line gates' roots off the double rule and the
+# long nets moved up to M6, the stage now runs four passes, 0 to 3. The
+# passes run on TOP_DRT_THREADS threads, set by the stage's own hook.
+export DETAILED_ROUTE_END_ITERATION = 3
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 export TOP_DRT_THREADS = 14
 # Each round of antenna repair runs the detailed route again from its first
