@@ -120,7 +120,7 @@ top_cts_inputs := flow/rpu_top/config.mk flow/rpu_top/backend.mk $(top_library) 
 	constraints/rpu_top.sdc flow/rpu_top/clock_tree.tcl
 top_route_inputs := flow/rpu_top/config.mk flow/rpu_top/backend.mk flow/rpu_top/route.mk $(top_library) \
 	flow/rpu_top/route.tcl flow/rpu_top/global_route_layers.tcl flow/rpu_top/global_route_repair.tcl \
-	flow/rpu_top/detail_route.tcl
+	flow/rpu_top/detail_route.tcl flow/rpu_top/edge_rows.tcl
 $(eval $(call top_stamp,cts,$(top_cts_inputs),place,$(top_results)/4_cts.odb))
 $(eval $(call top_stamp,route,$(top_route_inputs),cts,$(top_results)/5_route.odb))
 $(eval $(call top_stamp,final,$(top_route_inputs),route,$(top_results)/6_final.gds))

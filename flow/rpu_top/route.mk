@@ -45,6 +45,11 @@ export TOP_DRT_THREADS = 14
 # pass, two hours or more here, so the repair waits for a converged route.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# Fill
+# The row on the die's south edge, whose VSS rail lies half outside the die,
+# is cleared and blocked before the fill (see the hook)
+export PRE_FILLCELL_TCL = $(TOP_FLOW)/edge_rows.tcl
+
 # Final report
 # The grid's M8 and M9 straps have no resistance in the platform's layers,
 # which stops the flow's own drop analysis (PSM-0021). The drop is measured
