@@ -36,9 +36,10 @@ export CAP_MARGIN = 10
 # second pass on top-route-2). On top-route-5 the first pass left 43,728
 # violations in 33 min on 11 threads, and the second had done a fifth of its
 # work after 11 min. With the line gates' roots off the double rule and the
-# long nets moved up to M6, the stage now runs four passes, 0 to 3. The
-# passes run on TOP_DRT_THREADS threads, set by the stage's own hook.
-export DETAILED_ROUTE_END_ITERATION = 3
+# long nets moved up to M6, the stage now runs three passes, 0 to 2, which
+# with the fill and final stage fit in about three hours. The passes run on
+# TOP_DRT_THREADS threads, set by the stage's own hook.
+export DETAILED_ROUTE_END_ITERATION = 2
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 export TOP_DRT_THREADS = 14
 # Each round of antenna repair runs the detailed route again from its first
