@@ -16,9 +16,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 # Rounds of setup repair, each on the routes that the one before left. With
 # one round, setup after the repair read -48.1 ps on top-route-6a (from
-# -86.7 ps), with the W data's chained lane picks first; a second round
-# reads the first round's new routes.
-export TOP_GRT_REPAIR_ROUNDS = 2
+# -86.7 ps), with the W data's chained lane picks first. A second round,
+# which reads the first round's new routes, took it to -80.3 ps (total
+# -521.4 to -725.2 ps) on top-route-6's first start: its moves were timed on
+# estimated wires, and the W data's nets that it changed routed longer.
+export TOP_GRT_REPAIR_ROUNDS = 1
 # The round repairs slew and capacitance too, with a margin of 10% under the
 # Liberty limits (320 ps of slew at SS), since the detailed route's wires
 # come out longer than the guides
