@@ -81,7 +81,10 @@ Findings of the first review
        skew limit (doc/integration.rst); at 128 partitions
        (``top-route-4``) 379.0 to 639.9 ps at SS, skew 187.2 ps, of which
        103.3 ps is each slice's own spread over all its sinks and about
-       50 ps the top's registers standing after the slices' mean
+       50 ps the top's registers standing after the slices' mean; on
+       ``top-route-6``, with the roots below the merges' line gates on the
+       default rule, 371.8 to 642.6 ps at SS, skew 199.0 ps, and 270.0 to
+       459.9 ps at FF, skew 138.8 ps
    * - DR-6
      - The spine's west end carries about 4,930 signals, more than a 170 um
        spine can take on M4 and M6.
@@ -108,7 +111,12 @@ Findings of the first review
        clock rule on long clock nets only, half of M2 kept from the global
        route): 14,104 long nets, no overflow on any layer, 3.61 million um
        of wire; its detailed route's first pass left 44,975 violations,
-       half of them in the line-buffer fences' band (runs/top-route-4.rst)
+       half of them in the line-buffer fences' band (runs/top-route-4.rst);
+       ``top-route-6`` (a third of M4 and a sixth of M6 kept from the
+       global route, the line gates' roots off the double rule): no
+       overflow, 3.65 million um of wire; its detailed route's passes 0 to
+       2 left 29,183, 4,116 and 2,180 violations in 57 minutes
+       (runs/top-route-6.rst)
    * - DR-7
      - A 100 um bump pitch gives about 3% drop at the top alone.
      - serious

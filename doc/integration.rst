@@ -36,13 +36,14 @@ Liberty view, written from the routed slice of ``slice-route-1``).
 The project's flat insertion and skew check (``make check-clock-insertion``)
 reads every register and macro clock pin of both levels from the top's
 ``core_clk`` pin, on the extracted wires of both levels. The figures below
-are those of the routed top at 128 partitions (``top-route-4``), whose
-detailed route left violations after its first pass, so they will move once
-the top routes clean. The first routed top, at 256 partitions
-(``top-route-2``), read 417.4 to 762.4 ps with 266.1 ps of skew at SS, and
-``top-route-3`` read 371.0 to 639.9 ps with 196.7 ps at SS.
+are those of the routed top at 128 partitions (``top-route-6``), whose
+detailed route left 2,180 violations after its three passes, so they will
+move once the top routes clean. The first routed top, at 256 partitions
+(``top-route-2``), read 417.4 to 762.4 ps with 266.1 ps of skew at SS,
+``top-route-3`` read 371.0 to 639.9 ps with 196.7 ps, and ``top-route-4``
+379.0 to 639.9 ps with 187.2 ps.
 
-.. list-table:: Flat clock arrival, ``top-route-4``
+.. list-table:: Flat clock arrival, ``top-route-6``
    :header-rows: 1
 
    * - Clock, corner
@@ -53,45 +54,48 @@ the top routes clean. The first routed top, at 256 partitions
      - Skew
    * - ``core_clk``, SS
      - 97,496
-     - 379.0 ps
-     - 494.9 ps
-     - 639.9 ps
-     - 187.2 ps
+     - 371.8 ps
+     - 496.1 ps
+     - 642.6 ps
+     - 199.0 ps
    * - ``core_clk``, FF
      - 97,496
-     - 276.9 ps
-     - 353.7 ps
-     - 457.3 ps
-     - 128.1 ps
+     - 270.0 ps
+     - 354.6 ps
+     - 459.9 ps
+     - 138.8 ps
    * - ``sched_clk``, SS
      - 783
-     - 160.8 ps
-     - 182.8 ps
-     - 218.7 ps
-     - 28.6 ps
+     - 492.9 ps
+     - 547.5 ps
+     - 589.5 ps
+     - 28.4 ps
    * - ``sched_clk``, FF
      - 783
-     - 108.1 ps
-     - 123.4 ps
-     - 144.9 ps
-     - 18.2 ps
+     - 296.5 ps
+     - 333.1 ps
+     - 361.5 ps
+     - 24.6 ps
 
 Insertion is the latest arrival with the 5% late derate, skew the spread of
 the arrivals taken midway between early and late. So ``core_clk`` misses
-the specification's cap of 595 ps by up to 45 ps and its 100 ps skew by
-87 ps at SS, and its skew by 28 ps at FF. By level, at SS: the top's 25,464
-sinks lie at 499.0 to 593.9 ps (mean 533.9 ps) and each slice's 9,004 at
-about 407 to 522 ps (mean about 481 ps), so each slice spreads by 103.3 ps
-over all its sinks, its SRAM clock pins earliest, while its port registers
-lie within 36.2 ps (``slice-signoff-8``), and the top's registers stand
-about 50 ps after the slices' mean. The controllers' owners should not rely
-on these figures until the top routes clean and the check passes.
+the specification's cap of 595 ps by up to 48 ps and its 100 ps skew by
+99 ps at SS, and its skew by 39 ps at FF. By level, at SS: the top's 25,464
+sinks lie at 488.9 to 597.8 ps (mean 540.9 ps), the latest a merge's line
+buffer register, and each slice's 9,004 at about 399 to 530 ps (means 466.1
+to 493.8 ps), so each slice spreads by 103.3 ps over all its sinks, its SRAM
+clock pins earliest (slice 3's flush read memory at 398.8 ps), while its port
+registers lie within 36.2 ps (``slice-signoff-8``), and the top's registers
+stand about 50 to 75 ps after the slices' means. Against ``top-route-4`` the
+top's spread grew from 94.9 to 108.9 ps, since the roots below the merges'
+line gates left the double-width rule (runs/top-route-6.rst). The
+controllers' owners should not rely on these figures until the top routes
+clean and the check passes.
 
-On ``top-route-4`` the ``sched_clk`` registers are balanced on their own,
-about 350 ps ahead of ``core_clk``'s. The committed flow now pads them to
-``core_clk``'s latest mean for shift mode (``top-route-5``, routed globally
-only), which will move ``sched_clk``'s figures to about 534 to 557 ps at SS
-on estimated wires.
+The ``sched_clk`` registers are padded to ``core_clk``'s latest mean for
+shift mode, where one tester clock drives both (``top-route-6``: 525.1 to
+553.5 ps at SS by level, against about 350 ps ahead of ``core_clk`` on
+``top-route-4``).
 
 AXI ports
 ---------

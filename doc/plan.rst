@@ -406,6 +406,12 @@ split by location into groups, each behind its own copy of the gate. Runs
 have one repeater every 200 um, because at 140 um a stage cost 58 to 66 ps,
 mostly the buffer's own delay (``top-place-5``). Every branch is then padded
 up to the latest one, the slice pins counted with the slice's own insertion.
+The trunk, the H-tree and the branches to the slices, the clock nets whose
+pins span 100 um or more, take the double-width, double-spacing rule. The
+local nets below the taps and the gates keep the default rule, as in the
+slice: with the rule on every clock net, and then on every net of 50 um or
+more, they took a large share of the detailed route's violations in the
+line buffers' band (runs/top-route-4.rst, runs/top-route-6.rst).
 
 ================================ ========
 Budget at SS                     ps

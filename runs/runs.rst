@@ -670,3 +670,23 @@ FF. A dash means the stage did not produce the figure.
      - clean
      - 6,696
      - SIGNOFF PASS, 28 passed (record among them), 6 not applicable
+   * - top-route-6a
+     - rpu_top
+     - probe: top-route-4's placement, tree with the double clock rule only from 100 um, global route with a third of M4 and a sixth of M6 kept from it (4 threads, own folder)
+     - -86.7 on the global route before its repair; -48.1 after
+     - -521.4 on the global route
+     - -29.6 on the global route (BC)
+     - 0
+     - -
+     - -
+     - 32 clock nets on the double rule (209 before); M4 demand 2.06 million track units (2.37), M6 1.57 million (1.29); 3.65 million um
+   * - top-route-6
+     - rpu_top
+     - top-route-4's placement through the tree, the global route with one repair round, detailed route passes 0 to 2 (14 threads), fill with the south edge row cleared, GDS; a first start with two repair rounds read -80.3 ps and was stopped
+     - -0.87 after the tree; -48.1 on the global route; -28.0 flat on the routed wires (25 endpoints)
+     - -198.6 flat
+     - -2.19 after the tree; -29.6 on the global route; -51.1 flat at FF (6,014 endpoints); shift -92.3 flat at FF
+     - 0
+     - 29,183, 4,116 and 2,180 after passes 0, 1 and 2
+     - -
+     - 89,632 routed; 4,509 hold buffers

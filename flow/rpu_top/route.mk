@@ -29,19 +29,17 @@ export CAP_MARGIN = 10
 
 # Detailed route
 # On top-route-1 the detailed route's first pass took 2 h 8 min with 8
-# threads (16 h of CPU, 31.5 GB) and left 73,784 violations, and its second
-# pass had done 10% of its work after 45 minutes. Until the top's wiring is
-# brought down far enough for the router to converge, the route stage stops
-# after the first pass, so that the first full pass has a routed top, a GDS
-# and a sign-off run, and the violations that it leaves are counted there.
-# The router counts its passes from 0 and runs the last one named (1 ran a
-# second pass on top-route-2). On top-route-5 the first pass left 43,728
-# violations in 33 min on 11 threads, and the second had done a fifth of its
-# work after 11 min. With the line gates' roots off the double rule and the
-# long nets moved up to M6, the stage now runs three passes, 0 to 2, which
-# with the fill and final stage fit in about three hours. The passes run on
-# TOP_DRT_THREADS threads, set by the stage's own hook.
-export DETAILED_ROUTE_END_ITERATION = 2
+# threads and left 73,784 violations, and its second pass had done 10% of
+# its work after 45 minutes, so the stage stopped after the first pass from
+# top-route-2 to top-route-4 (44,975 violations left). The router counts its
+# passes from 0 and runs the last one named (1 ran a second pass on
+# top-route-2). With the line gates' roots off the double rule and the long
+# nets moved up to M6, passes 0 to 2 left 29,183, 4,116 and 2,180 violations
+# in 23, 28 and 6 minutes on 14 threads (top-route-6), so the route
+# converges, and the stage now runs up to 16 passes, 0 to 15; the router
+# stops early once none is left. The passes run on TOP_DRT_THREADS threads,
+# set by the stage's own hook.
+export DETAILED_ROUTE_END_ITERATION = 15
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 export TOP_DRT_THREADS = 14
 # Each round of antenna repair runs the detailed route again from its first
