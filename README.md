@@ -16,8 +16,8 @@ The routed slice at 128 partitions (run `slice-route-3`,
 runs/rpu_slice_routed.png): four line banks in two pairs facing their
 18 um channels along the outer edge, the cursor memory at the east end, and
 the logic band with every port on the edge that faces the spine. The routed
-top of `top-route-4` is in runs/rpu_top_route4.png
-(runs/rpu_top_route4_small.png at a quarter of the size): the north row of
+top of `top-route-6` is in runs/rpu_top_route6.png
+(runs/rpu_top_route6_small.png at a quarter of the size): the north row of
 slices (R0) and the south row (MX) flank the spine, with each slice's line
 buffers and staging registers fenced along it and the AXI head and the
 command path at the west end. The first routed top, at 256 partitions, is in
@@ -50,25 +50,25 @@ those views are typical only.
 | Mutants (30 drawn, 20 control) | 85% and 70% caught | top 29 of 30 and 20 of 20, slice 30 of 30 and 16 of 20 (at 128) | `top-quick-idle`, `slice-signoff-8` |
 | Protocol models | no error, weak variants fail | passed | `make model` |
 | Slice cells | locked planned size 56,000 (1.5 times allowed) | 37,704 synthesized, 43,381 routed at 128 partitions (45,128 synthesized at 256) | `slice-route-3`, `slice-signoff-8` (size) |
-| Top cells | locked planned size 34,000 (1.5 times allowed) | 50,718 synthesized, 79,586 placed and 88,865 routed at 128 partitions (50,594, 85,472 and 93,062 at 256) | `top-route-4`, `top-route-2` |
+| Top cells | locked planned size 34,000 (1.5 times allowed) | 50,718 synthesized, 79,586 placed and 89,632 routed at 128 partitions (50,594, 85,472 and 93,062 at 256) | `top-route-4`, `top-route-6`, `top-route-2` |
 | Slice setup slack at SS, placed | no worse than -47 ps | +34.60 ps at 128 partitions (+30.15 ps at 256); +3.50 ps after the tree | `slice-route-3`, `slice-place-2` |
-| Top setup slack at SS, placed | no worse than -47 ps | -26.7 ps at 128 partitions, one endpoint (a spine stage's `busy` into job control's idle terms), with the merges' idle terms registered (-155.6 ps on `top-route-3` without); +0.09 ps after the tree's repair, -51.6 ps on the global route after its repair | `top-route-4` |
+| Top setup slack at SS, placed | no worse than -47 ps | -26.7 ps at 128 partitions, one endpoint (a spine stage's `busy` into job control's idle terms), with the merges' idle terms registered (-155.6 ps on `top-route-3` without); +0.09 ps after the tree's repair, -51.6 ps on the global route after its repair; on `top-route-6`, with the long nets moved up to M6, -0.87 ps after the tree and -48.1 ps on the global route | `top-route-4`, `top-route-6` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS at 128 partitions, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, goals, faults); run again after the top's RTL change with the same figures | `slice-signoff-9`, `slice-signoff-8` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL at 128 partitions: 21 checks pass; routing, ir, clocks, levels and record fail, and grid, lvs, slack and electrical are open (each listed in signoff/pending); drc not run | `top-signoff-6` |
 | Slice setup and hold, routed, SS and FF | no miss | setup +7.8 ps, hold +5.4 ps after the ECO stage (-5.4 ps in the ECO stage's own timing before it) | `slice-route-3`, `slice-signoff-8` |
 | Slice slew, routed | 320 ps at SS | none over after the ECO stage (77 pins over, worst 363.1 ps, before it) | `slice-route-3`, `slice-signoff-8` |
 | Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean on the ECO result at 128 partitions | `slice-signoff-8` |
 | Slice utilization | 46% (own tolerance 2 points) | 46.23% routed (ECO result) at 128 partitions; 44.1% at global placement | `make check-utilization` on `slice-route-3`, `make slice-check` in `slice-place-3` |
-| Channels between slices | at most 12 um | 11.610 um at 128 partitions (11.934 um at 256) | `make check-channels` on `top-route-4` |
-| Spine global route overflow | none | 0 on every layer at 128 partitions, with 14,104 nets of 100 um or more on M4 to M7 (17,667 at 256, also 0) | `top-route-4`, `top-route-1` |
-| Top detailed route | no violation | 44,975 violations left after the first pass (the stage ends there), half in the line-buffer fences' band of the spine's west 400 um; 58,266 on `top-route-3`, 73,784 at 256 partitions | `top-route-4`, `top-route-2` |
+| Channels between slices | at most 12 um | 11.610 um at 128 partitions (11.934 um at 256) | `make check-channels` on `top-route-6` |
+| Spine global route overflow | none | 0 on every layer at 128 partitions, with 13,986 nets of 100 um or more on M4 to M7 and a third of M4 kept from the global route (17,667 at 256, also 0) | `top-route-6`, `top-route-1` |
+| Top detailed route | no violation | 2,180 violations left after passes 0 to 2 (29,183 and 4,116 after the first two, 57 min), three fifths in the line-buffer fences' band of the spine's west 400 um; 44,975 after the only pass on `top-route-4`, 73,784 at 256 partitions; the flow now runs up to 16 passes, not yet run | `top-route-6`, `top-route-4`, `top-route-2` |
 | Slice clock insertion, skew | about 230 ps, 40 ps (plan) | port registers at a mean of 251.3 ps at SS, within 36.2 ps of it, and 161.1 ps within 43.6 ps at FF, at 128 partitions; at 256, registers at 240 to 295 ps at SS | `slice-signoff-8`, `slice-signoff-1` |
-| Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | missed at 128 partitions: 379.0 to 639.9 ps, skew 187.2 ps at SS; 276.9 to 457.3 ps, skew 128.1 ps at FF (flat, every register and macro pin of both levels; each slice spreads 103.3 ps over all its sinks); 762.4 ps and 266.1 ps at SS on the first routed top | `make check-clock-insertion` on `top-route-4`, `top-route-2` |
-| SLVT share | at most 35% | slice 5.25% (ECO result), top 10.09%, overall 6.24% at 128 partitions | `make check-slvt` on `slice-route-3`, `top-route-4` |
+| Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | missed at 128 partitions: 371.8 to 642.6 ps, skew 199.0 ps at SS; 270.0 to 459.9 ps, skew 138.8 ps at FF (flat, every register and macro pin of both levels; each slice spreads 103.3 ps over all its sinks, the top's registers 108.9 ps); 379.0 to 639.9 ps and 187.2 ps at SS on `top-route-4`; 762.4 ps and 266.1 ps at SS on the first routed top | `make check-clock-insertion` on `top-route-6`, `top-route-4`, `top-route-2` |
+| SLVT share | at most 35% | slice 5.25% (ECO result), top 10.01%, overall 6.23% at 128 partitions | `make check-slvt` on `slice-route-3`, `top-route-6` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.33% at 128 partitions; top VDD 1.9956% from the 855 feed points at 128 partitions, VSS not analysed, since the grid check finds it in more than one piece | `slice-signoff-8`, `top-signoff-6` |
-| Scan shift, every chain | shifts its length | passes: the slice's 8 chains (longest 1,125 flops) and the top's 16 (longest 8,993), on the routed top at 128 partitions | `make scan-shift` on `slice-route-3`, `top-route-4` |
-| Four-state reset | no control output unknown | passes on the same databases (15 control outputs of the top known in all 117 samples) | `make four-state` on `slice-route-3`, `top-route-4` |
-| Flat timing across the levels | clean | missed at 128 partitions: func SS -29.0 ps (57 endpoints, the merges' W data from the lane selects), func FF hold -56.5 ps (6,261 endpoints, the dealers' spare data first), shift SS +5,930.7 ps, shift FF hold -274.2 ps (117; the command FIFO's write pointer into its synchronizer). On the first routed top: func SS -273.3 ps (786 endpoints) | `make check-flat-timing` on `top-route-4`, `top-route-2` |
+| Scan shift, every chain | shifts its length | passes: the slice's 8 chains (longest 1,125 flops) and the top's 16 (longest 8,993), on the routed top at 128 partitions | `make scan-shift` on `slice-route-3`, `top-route-6` |
+| Four-state reset | no control output unknown | passes on the same databases | `make four-state` on `slice-route-3`, `top-route-6` |
+| Flat timing across the levels | clean | missed at 128 partitions: func SS -28.0 ps (25 endpoints, the merges' W data from the lane selects), func FF hold -51.1 ps (6,014 endpoints, the dealers' spare data first), shift SS +6,266.2 ps, shift FF hold -92.3 ps (115; the response FIFO's read pointer into its synchronizer), against -274.2 ps on `top-route-4` before `sched_clk` was balanced. On the first routed top: func SS -273.3 ps (786 endpoints) | `make check-flat-timing` on `top-route-6`, `top-route-4`, `top-route-2` |
 
 ## RTL freeze
 
