@@ -687,6 +687,16 @@ FF. A dash means the stage did not produce the figure.
      - -198.6 flat
      - -2.19 after the tree; -29.6 on the global route; -51.1 flat at FF (6,014 endpoints); shift -92.3 flat at FF
      - 0
-     - 29,183, 4,116 and 2,180 after passes 0, 1 and 2
+     - 29,183, 4,116 and 2,180 after passes 0, 1 and 2 (sign-off routing: 102 shorts)
      - -
      - 89,632 routed; 4,509 hold buffers
+   * - top-signoff-7
+     - rpu_top
+     - signoff run --only grid, ir, lvs, slack, electrical, clocks, routing, antenna and levels on top-route-6 (8 jobs, 2 h 33 min)
+     - -28.0 (func SS, 28 endpoints)
+     - -
+     - -34.1 at FF in func (5,373 endpoints); -92.3 at FF in shift (-42.0 at SS)
+     - -
+     - routing open: 24 of 27 items, 102 shorts
+     - -
+     - SIGNOFF FAIL, no sign-off (--only): grid and levels pass but for their stale pending rows (removed); open lvs (79 shorts), slack, electrical (222 pins over 320 ps at SS), clocks (clock slew 64.8 ps at TT at 4 pins), ir (VDD 2.0844%, VSS 1.60%), routing; antenna not applicable

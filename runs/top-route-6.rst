@@ -204,3 +204,65 @@ level: the top's sinks at 488.9 to 597.8 ps (94.9 ps of spread on
 ``top-route-4``, 108.9 ps now, the latest a line buffer register below a
 merge's line gate), each slice's at 103.3 ps of spread as before.
 Routed, the top holds 89,632 cells besides fill and taps.
+
+Sign-off of ``top-route-6``
+---------------------------
+
+``top-signoff-7`` ran the checks that the route and the fill change
+(``signoff run --only grid,ir,lvs,slack,electrical,clocks,routing,antenna,levels``,
+8 jobs, its own folder); the other checks last ran on ``top-route-4``
+(``top-signoff-6``). As an ``--only`` run it is no sign-off; it took
+2 h 33 min, the routing check the longest (2 h 31 min), and ended in
+SIGNOFF FAIL with grid and levels failing only on their stale pending rows
+and the rest open, each now listed in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top-signoff-7``
+     - ``top-signoff-6`` (``top-route-4``)
+   * - grid
+     - every item passes: VDD and VSS each in one piece; the check failed
+       only on the stale pending row, now removed
+     - 93 pins and shapes of the south edge row cut off from VSS
+   * - lvs
+     - OPEN: 79 shorts (VDD and VSS to signal nets, AXI W data bits to one
+       another), no open
+     - 1,507 shorts, 1 open
+   * - slack
+     - OPEN: setup -28.0 ps at SS in func (28 endpoints); hold in func
+       -17.2, -26.4 and -34.1 ps at SS, TT and FF (5,373 endpoints at FF);
+       hold in shift -42.0, -69.3 and -92.3 ps (5,435 at FF)
+     - setup -29.0 ps; hold in func -44.2 ps at FF (5,202); hold in shift
+       -351.9 ps at SS
+   * - electrical
+     - OPEN: 222 pins over 320 ps at SS (worst 445.6 ps at a merge line
+       buffer's D), 12 at TT, 16 at FF
+     - 224 pins at SS (worst 412 ps)
+   * - clocks
+     - OPEN: port registers' skew passes; clock slew 64.8 ps at TT at 4
+       pins (a spare flop's the worst, on a leaf net of 83 um)
+     - FAIL: 82 port registers over 46.9 ps; clock slew 70.1 ps
+   * - ir
+     - OPEN: VDD 2.0844% (14.6 mV at a ``core_clk`` buffer at the die's
+       east end); VSS 1.60%
+     - VDD 1.9956%; VSS not analysed
+   * - antenna
+     - N/A: the kit has no antenna rules
+     - N/A
+   * - routing
+     - OPEN: 24 of 27 items fail, 102 shorts, 798 end-of-line keep-outs
+       on M2, 206 rectangle-only shapes on M4
+     - FAIL: 46 of 49 items, 3,630 shorts
+   * - levels
+     - passes on the slice's current report (``slice-signoff-9``); the
+       check failed only on the pending row, now removed
+     - FAIL on the slice's stale report
+
+The shift hold misses moved from the FIFO pointers' paths between the two
+clocks' trees (-351.9 ps) to ordinary hold misses of the same size as in
+func; the hold misses in both modes are the work of an ECO round on the
+routed database, which the flow does not have yet. The spare flop's clock
+slew comes from its leaf net, which the tree's clustering stretched to
+83 um across the line buffers' band.

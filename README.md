@@ -54,7 +54,7 @@ those views are typical only.
 | Slice setup slack at SS, placed | no worse than -47 ps | +34.60 ps at 128 partitions (+30.15 ps at 256); +3.50 ps after the tree | `slice-route-3`, `slice-place-2` |
 | Top setup slack at SS, placed | no worse than -47 ps | -26.7 ps at 128 partitions, one endpoint (a spine stage's `busy` into job control's idle terms), with the merges' idle terms registered (-155.6 ps on `top-route-3` without); +0.09 ps after the tree's repair, -51.6 ps on the global route after its repair; on `top-route-6`, with the long nets moved up to M6, -0.87 ps after the tree and -48.1 ps on the global route | `top-route-4`, `top-route-6` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS at 128 partitions, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, goals, faults); run again after the top's RTL change with the same figures | `slice-signoff-9`, `slice-signoff-8` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL at 128 partitions: 21 checks pass; routing, ir, clocks, levels and record fail, and grid, lvs, slack and electrical are open (each listed in signoff/pending); drc not run | `top-signoff-6` |
+| Top sign-off | SIGNOFF PASS | not signed off at 128 partitions: the last full run (`top-signoff-6`, every check but drc, on `top-route-4`) ended in SIGNOFF FAIL with 21 checks passed; on `top-route-6` grid now passes, and lvs (79 shorts), slack, electrical, clocks (clock slew at 4 pins) and ir (VDD 2.0844%) are open, as is routing (24 of 27 items, 102 shorts), while levels passes (each listed in signoff/pending); drc not run | `top-signoff-7`, `top-signoff-6` |
 | Slice setup and hold, routed, SS and FF | no miss | setup +7.8 ps, hold +5.4 ps after the ECO stage (-5.4 ps in the ECO stage's own timing before it) | `slice-route-3`, `slice-signoff-8` |
 | Slice slew, routed | 320 ps at SS | none over after the ECO stage (77 pins over, worst 363.1 ps, before it) | `slice-route-3`, `slice-signoff-8` |
 | Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean on the ECO result at 128 partitions | `slice-signoff-8` |
@@ -65,7 +65,7 @@ those views are typical only.
 | Slice clock insertion, skew | about 230 ps, 40 ps (plan) | port registers at a mean of 251.3 ps at SS, within 36.2 ps of it, and 161.1 ps within 43.6 ps at FF, at 128 partitions; at 256, registers at 240 to 295 ps at SS | `slice-signoff-8`, `slice-signoff-1` |
 | Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | missed at 128 partitions: 371.8 to 642.6 ps, skew 199.0 ps at SS; 270.0 to 459.9 ps, skew 138.8 ps at FF (flat, every register and macro pin of both levels; each slice spreads 103.3 ps over all its sinks, the top's registers 108.9 ps); 379.0 to 639.9 ps and 187.2 ps at SS on `top-route-4`; 762.4 ps and 266.1 ps at SS on the first routed top | `make check-clock-insertion` on `top-route-6`, `top-route-4`, `top-route-2` |
 | SLVT share | at most 35% | slice 5.25% (ECO result), top 10.01%, overall 6.23% at 128 partitions | `make check-slvt` on `slice-route-3`, `top-route-6` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.33% at 128 partitions; top VDD 1.9956% from the 855 feed points at 128 partitions, VSS not analysed, since the grid check finds it in more than one piece | `slice-signoff-8`, `top-signoff-6` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.33% at 128 partitions; top VDD 2.0844% and VSS 1.60% from the 855 and 810 feed points at 128 partitions (VDD 1.9956% on `top-route-4`, whose VSS was not in one piece) | `slice-signoff-8`, `top-signoff-7` |
 | Scan shift, every chain | shifts its length | passes: the slice's 8 chains (longest 1,125 flops) and the top's 16 (longest 8,993), on the routed top at 128 partitions | `make scan-shift` on `slice-route-3`, `top-route-6` |
 | Four-state reset | no control output unknown | passes on the same databases | `make four-state` on `slice-route-3`, `top-route-6` |
 | Flat timing across the levels | clean | missed at 128 partitions: func SS -28.0 ps (25 endpoints, the merges' W data from the lane selects), func FF hold -51.1 ps (6,014 endpoints, the dealers' spare data first), shift SS +6,266.2 ps, shift FF hold -92.3 ps (115; the response FIFO's read pointer into its synchronizer), against -274.2 ps on `top-route-4` before `sched_clk` was balanced. On the first routed top: func SS -273.3 ps (786 endpoints) | `make check-flat-timing` on `top-route-6`, `top-route-4`, `top-route-2` |
@@ -117,67 +117,61 @@ the slew limit from 77 to none (runs/slice-route-3.rst).
 Both levels are placed at full size on the designed floorplan within 5% of
 the period at SS: the slice at +34.60 ps (`slice-route-3`) and the top at
 -26.7 ps (`top-route-4`), once each merge registered its idle term. The top
-was rebuilt from synthesis with that RTL, with the clock's double-width rule
-kept to clock nets of 50 um or more and half of M2 kept from the global route
-(`top-route-4`, runs/top-route-4.rst): placed, its own clock tree built,
-routed globally with no overflow, routed in detail for one pass, which
-leaves violations, then filled, extracted and streamed out with the eight
-ECO slices. Sign-off ran every check but drc on it (`top-signoff-6`) and
-ended in SIGNOFF FAIL with 21 checks passed, among them the bench on the
-final netlist, the proofs against the synthesized netlist and the RTL,
-crossings, power (234.28 mW) and the constraint checks. What is open now:
+was rebuilt from synthesis with that RTL (`top-route-4`), and its placement
+was then taken through the committed flow's tree, global route, three
+detailed-route passes, fill, extraction and GDS with the eight ECO slices
+(`top-route-6`, runs/top-route-6.rst): the double-width clock rule only on
+clock nets of 100 um or more, a third of M4 and a sixth of M6 kept from the
+global route, `sched_clk` balanced to `core_clk`, and the row on the die's
+south edge cleared before the fill. Sign-off ran grid, ir, lvs, slack,
+electrical, clocks, routing, antenna and levels on it (`top-signoff-7`);
+the other checks last ran on `top-route-4` (`top-signoff-6`: SIGNOFF FAIL,
+21 passed, among them the bench on the final netlist, the proofs against the
+synthesized netlist and the RTL, crossings, power at 234.28 mW and the
+constraint checks). What is open now:
 
-- The top's detailed route stops after its first pass, which left 44,975
-  violations on `top-route-4` in 28 minutes, against 58,266 in 68 minutes on
-  `top-route-3`. Half of them lie in the line-buffer fences' band of the
-  spine's west 400 um (40 to 85 um off its centre line) and a seventh in the
-  west strip. Spreading each slice's line buffers over a larger area comes
-  before more passes. So sign-off's lvs check fails on 1,507 shorts
-  (`top-signoff-6`).
-- The top's timing on its routed wires (`top-signoff-6`, the slices as
-  their timing views): setup -29.0 ps at SS in func on 24 endpoints, the
-  merges' W data from the lane selects; hold -44.2 ps at FF in func on 5,202
-  endpoints, the worst a scan input between neighbouring registers, and at
-  SS the dealers' spare data from the R data ports first, which the route
-  stage does not repair and no ECO round on the routed top repairs yet; hold in shift
-  -351.9 ps at SS, the FIFOs' pointers into their synchronizers, with
-  `sched_clk`'s tree about 350 ps ahead of `core_clk`'s. The committed flow
-  now balances `sched_clk` to `core_clk`, which took the worst shift hold on
-  the global route's wires from -138.0 to -6.6 ps (`top-route-5`); its
-  detailed route was stopped twice for lack of memory while sign-off ran
-  beside it, so it has no routed database. Hold margins of 20 and 10 ps in
-  the tree's repair were tried and dropped: 21,691 and 13,336 hold buffers,
-  and at 10 ps hold and setup both ended near -22 ps.
-- Flat timing across the levels on `top-route-4` misses by about as much:
-  -29.0 ps of setup at SS in func, -56.5 ps of hold at FF in func and
-  -274.2 ps in shift.
-- Clock insertion and skew, flat on `top-route-4`: up to 639.9 ps with
-  187.2 ps of skew at SS, and 128.1 ps of skew at FF, against 595 and
+- The top's detailed route ran passes 0 to 2, which left 29,183, 4,116 and
+  2,180 violations in 57 minutes on 14 threads (`top-route-6`; 44,975 after
+  the only pass on `top-route-4`). Three fifths of the last lie in the
+  line-buffer fences' band of the spine's west 400 um, on the lanes' line
+  selects and their logic. The route converges, and the committed flow now
+  runs up to 16 passes, which has not run yet. So sign-off's lvs check fails
+  on 79 shorts (1,507 on `top-route-4`), and its routing check on 24 of 27
+  items with 102 shorts (3,630 on `top-route-4`).
+- The top's timing on its routed wires (`top-signoff-7`, the slices as
+  their timing views): setup -28.0 ps at SS in func on 28 endpoints, the
+  merges' W data from the lane selects; hold -34.1 ps at FF in func on 5,373
+  endpoints, the worst a scan input between the trees of a line's low and
+  high gates, and at SS the dealers' spare data from the R data ports
+  (-17.2 ps); hold in shift -42.0 ps at SS and -92.3 ps at FF, the response
+  FIFO's read pointer into its synchronizer (-351.9 ps at SS before
+  `sched_clk` was balanced). The route stage repairs no hold, and no ECO
+  round on the routed top repairs it yet. Hold margins of 20 and 10 ps in
+  the tree's repair were tried and dropped (`top-route-5a`, `5b`).
+- Flat timing across the levels on `top-route-6` reads the same: -28.0 ps
+  of setup at SS in func, -51.1 ps of hold at FF in func and -92.3 ps in
+  shift.
+- Clock insertion and skew, flat on `top-route-6`: up to 642.6 ps with
+  199.0 ps of skew at SS, and 138.8 ps of skew at FF, against 595 and
   100 ps. Each slice spreads 103.3 ps over all its sinks, its SRAM clock
-  pins earliest, while its port registers lie within 36.2 ps, and the top's
-  registers stand about 50 ps after the slices' mean, because the top's tree
-  aims at the slice pins plus the port registers' mean (255 ps) rather than
-  the mean over all the slice's sinks (about 197 ps).
-- Slew: 224 pins over 320 ps at SS on `top-route-4` (worst 412 ps), against
-  339 on `top-route-3` and 5,352 on the first top.
-- Sign-off's clocks check: 82 of 3,392 port registers stand more than
-  46.9 ps from the mean clock arrival (the merges' W registers at the west
-  end, up to 60.0 ps late at SS), and 15 clock pins, a spare flop's the
-  worst, see 70.1 ps of clock slew at TT against 60 ps (`top-signoff-6`).
-- Static drop: VDD 1.9956% against the top's 2%, from the 855 feed points;
-  VSS was not analysed, because it is not in one piece (the edge rows,
-  below).
-- Sign-off's levels check took the slice's PASS report as stale, because it
-  found `rtl/top/rpu_merge.sv` and `rtl/top/rpu_job_control.sv` changed
-  since that report; the slice's GDS and its own RTL are unchanged, and its
-  run on them passed again (`slice-signoff-9`), which the top's next run
-  reads. The top's record check finds no figures of the top in
-  runs/signoff.csv: they are to be written once the top's figures settle.
-- The rows along the die's south and north edges stay, with their cells'
-  VSS rails half outside the die: the grid check finds 93 pins and shapes
-  cut off from VSS (`top-signoff-6`), and lvs one open among them.
-  Destroying the rows broke the legalizer's region check (DPL-0008), and
-  blocking them made the global placer diverge (runs/top-route-3.rst).
+  pins earliest, while its port registers lie within 36.2 ps; the top's
+  registers spread 108.9 ps and stand about 50 to 75 ps after the slices'
+  means, because the top's tree aims at the slice pins plus the port
+  registers' mean (255 ps) rather than the mean over all the slice's sinks
+  (about 197 ps).
+- Slew: 222 pins over 320 ps at SS on `top-route-6` (worst 445.6 ps at a
+  merge line buffer's D), against 224 on `top-route-4` and 5,352 on the
+  first top.
+- Sign-off's clocks check: the port registers' skew now passes; 4 clock
+  pins, a spare flop's the worst, see 64.8 ps of clock slew at TT against
+  60 ps, on a leaf net of 83 um (`top-signoff-7`).
+- Static drop: VDD 2.0844% against the top's 2%, at a `core_clk` buffer at
+  the die's east end, from the 855 feed points; VSS 1.60%, analysed now
+  that the grid is in one piece (`top-signoff-7`).
+- Sign-off's levels check now reads the slice's current report
+  (`slice-signoff-9`) and passes. The top's record check finds no figures of
+  the top in runs/signoff.csv: they are to be written once the top's
+  figures settle.
 - The scan enable's fan-out at the top is built by the placer's repair as a
   chain of buffers: on `top-route-4` the enable reaches the last SE pins
   8.71 ns after its pin at SS, inside the flow's 10 ns bound, but it is not
