@@ -36,10 +36,11 @@ export CAP_MARGIN = 10
 # top-route-2). With the line gates' roots off the double rule and the long
 # nets moved up to M6, passes 0 to 2 left 29,183, 4,116 and 2,180 violations
 # in 23, 28 and 6 minutes on 14 threads (top-route-6), so the route
-# converges, and the stage now runs up to 16 passes, 0 to 15; the router
-# stops early once none is left. The passes run on TOP_DRT_THREADS threads,
-# set by the stage's own hook.
-export DETAILED_ROUTE_END_ITERATION = 15
+# converges. The stage stays at passes 0 to 2, the layout that the top's
+# full sign-off run reads (top-signoff-8 on top-route-6); more passes are
+# the next route run. The passes run on TOP_DRT_THREADS threads, set by the
+# stage's own hook.
+export DETAILED_ROUTE_END_ITERATION = 2
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 export TOP_DRT_THREADS = 14
 # Each round of antenna repair runs the detailed route again from its first
