@@ -4,10 +4,15 @@ design = "designs/rpu_top.json"
 # times its usual time.
 patience = 3
 
+# The routed top of the route stage, or of the ECO round with
+# -D top_results=build/rpu_top/results/asap7/rpu_top/eco
+[vars]
+top_results = "build/rpu_top/results/asap7/rpu_top/base"
+
 [files]
-synth = "build/rpu_top/results/asap7/rpu_top/base/1_2_yosys.v"
-odb = "build/rpu_top/results/asap7/rpu_top/base/6_final.odb"
-gds = "build/rpu_top/results/asap7/rpu_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"
