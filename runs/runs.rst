@@ -700,3 +700,13 @@ FF. A dash means the stage did not produce the figure.
      - routing open: 24 of 27 items, 102 shorts
      - -
      - SIGNOFF FAIL, no sign-off (--only): grid and levels pass but for their stale pending rows (removed); open lvs (79 shorts), slack, electrical (222 pins over 320 ps at SS), clocks (clock slew 64.8 ps at TT at 4 pins), ir (VDD 2.0844%, VSS 1.60%), routing; antenna not applicable
+   * - top-signoff-8
+     - rpu_top
+     - signoff run, every check, with --record, on top-route-6 (14 jobs, 3 h 1 min)
+     - -28.0 (func SS, 28 endpoints)
+     - -
+     - -34.1 at FF in func (5,373 endpoints); -92.3 at FF in shift (-42.0 at SS)
+     - -
+     - drc open: 11 of 14 rules, 244 markers on 893 of 4,465 windows; routing open: 24 of 27 items, 102 shorts
+     - -
+     - SIGNOFF OPEN: 23 passed; open routing, ir (VDD 2.0844%), drc, lvs (79 shorts), slack, clocks (clock slew 64.8 ps at TT at 4 pins), electrical (222 pins over 320 ps at SS); figures written to runs/signoff.csv

@@ -14,3 +14,19 @@ rpu_slice,setup_slack_ns,0.007824
 rpu_slice,synth_cells,37699
 rpu_slice,timed_endpoints,37894
 rpu_slice,wire_length_um,360312
+rpu_top,bench_queue_peak,29
+rpu_top,bench_rows_per_cycle,7.998
+rpu_top,bench_rows_per_cycle_32b,3.997
+rpu_top,cell_area_um2,16502
+rpu_top,core_area_um2,442232
+rpu_top,die_area_um2,442232
+rpu_top,excepted_endpoints,462
+rpu_top,exceptions,11
+rpu_top,hold_slack_ns,-0.092308
+rpu_top,max_delays_ns,2.1875
+rpu_top,period_ns,0.9375
+rpu_top,power_mw,234.351
+rpu_top,setup_slack_ns,-0.028048
+rpu_top,synth_cells,50710
+rpu_top,timed_endpoints,112652
+rpu_top,wire_length_um,3.43172e+06

@@ -1,0 +1,84 @@
+ECO round on the routed top
+===========================
+
+Run ``top-eco-1`` took ``top-route-6``'s final database through the new ECO
+stage (``make top-eco``, variant ``eco``; flow/rpu_top/eco.tcl, then
+flow/rpu_top/eco_route.tcl), which repairs slew and hold on the routed
+extraction at SS, TT and FF and routes only the nets that it changed.
+``top-eco-1a`` was a probe of its first step on 4 threads, with a hold
+margin of 10 ps and no detailed route.
+
+What the stage does
+-------------------
+
+- Reads the routed top, takes the fill out, and times every wire that it
+  leaves alone on the route stage's extraction (the same figures as
+  sign-off: hold -42.0, -69.3 and -92.3 ps at SS, TT and FF, setup
+  -28.0 ps at SS). Nets that it changes are estimated from placement.
+- Reads the constraints in the flow's mode, with the scan enable free, so
+  that the functional and the shift paths of each clock are timed in one
+  session, and takes back the flow mode's hold exceptions between the two
+  clocks (the FIFOs' Gray pointers and words), which shift mode times as
+  ordinary paths. The two clocks share an edge at time zero, so their hold
+  requirement is the one that shift mode's equal periods give.
+- Repairs slew and capacitance (10% under the Liberty limits), then hold
+  with a margin of 5 ps at the three corners, then puts one more buffer in
+  front of any endpoint that still misses hold, up to 8 rounds.
+- Legalizes only the new cells (every other cell locked, at most 200 um
+  across and 40 um up), takes the wires off each net whose pins changed,
+  and routes those nets globally (``6_0_eco_grt.odb``), then in detail,
+  fills the rows and extracts again (``6_1_fill.odb``); the stock final
+  steps then extract and stream the variant.
+
+First step
+----------
+
+================================== ===================== =====================
+Figure                             ``top-eco-1a``        ``top-eco-1``
+================================== ===================== =====================
+Hold margin                        10 ps                 5 ps
+Endpoints under the margin         12,217                9,342
+Slew buffers                       469 (344 nets)        469 (344 nets)
+Hold buffers                       12,984                10,637
+Hold after, SS / TT / FF           \-                    +5.9 / +8.0 / +5.0 ps
+Setup after, SS                    \-                    -17.3 ps
+Pins over slew after (estimated)   0                     0
+Legalization                       all placed, at most 23.6 um moved   all placed
+Nets to route again                26,592                21,326
+Incremental global route           992 s, no overflow    536 s, no overflow
+================================== ===================== =====================
+
+The probe's own before and after lines read the first path group's worst
+path, not the worst over all groups (+107 ps of setup where the W data read
+-28.0 ps); the stage now sorts the groups by slack, and ``top-eco-1``'s
+figures are the worst over all of them. The hold mending added no buffer:
+the repair itself met the margin at every corner. Setup rose from -28.0 to
+-17.3 ps through the slew repair's buffers on the W data's long nets.
+
+Second step
+-----------
+
+Twice the second step's detailed route was stopped at its start by a
+guard that ends the round when the machine's free memory falls under
+3 GB, while ``top-signoff-8`` ran beside it; the first time the round was
+still one step, and it now keeps its database after the global route
+(``6_0_eco_grt.odb``), from which the second step starts. Its detailed
+route started again once sign-off had ended; its figures follow here when
+it ends.
+
+Weaknesses
+----------
+
+- Ten thousand hold buffers for about 5,400 endpoints that sign-off counts
+  at FF: most of the misses are scan inputs whose chain crosses between
+  the trees of different clock gates (a line's low and high gates, for
+  one), so stitching the chains by clock tree as well as by place would
+  remove most of them at the source. The round repairs them one by one.
+- The round times the wires it keeps on the route stage's extraction and
+  the nets it changes on estimates; its after-figures come from a fresh
+  extraction of its own, not from sign-off's.
+- The procedures that report slack and list the changed nets repeat those
+  of the slice's ECO round (flow/rpu_slice/eco.tcl), which is left as it
+  is, since any change to it rebuilds the slice's views and so the whole
+  top.
+- Sign-off has not read the ECO variant yet.

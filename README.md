@@ -54,18 +54,18 @@ those views are typical only.
 | Slice setup slack at SS, placed | no worse than -47 ps | +34.60 ps at 128 partitions (+30.15 ps at 256); +3.50 ps after the tree | `slice-route-3`, `slice-place-2` |
 | Top setup slack at SS, placed | no worse than -47 ps | -26.7 ps at 128 partitions, one endpoint (a spine stage's `busy` into job control's idle terms), with the merges' idle terms registered (-155.6 ps on `top-route-3` without); +0.09 ps after the tree's repair, -51.6 ps on the global route after its repair; on `top-route-6`, with the long nets moved up to M6, -0.87 ps after the tree and -48.1 ps on the global route | `top-route-4`, `top-route-6` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS at 128 partitions, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, goals, faults); run again after the top's RTL change with the same figures | `slice-signoff-9`, `slice-signoff-8` |
-| Top sign-off | SIGNOFF PASS | not signed off at 128 partitions: the last full run (`top-signoff-6`, every check but drc, on `top-route-4`) ended in SIGNOFF FAIL with 21 checks passed; on `top-route-6` grid now passes, and lvs (79 shorts), slack, electrical, clocks (clock slew at 4 pins) and ir (VDD 2.0844%) are open, as is routing (24 of 27 items, 102 shorts), while levels passes (each listed in signoff/pending); drc not run | `top-signoff-7`, `top-signoff-6` |
+| Top sign-off | SIGNOFF PASS | not signed off at 128 partitions: the first full run, every check, on `top-route-6` ended in SIGNOFF OPEN with 23 checks passed and routing (24 of 27 items, 102 shorts), ir (VDD 2.0844%), drc (11 of 14 rules on 893 of 4,465 windows, 244 markers), lvs (79 shorts), slack, clocks (clock slew at 4 pins) and electrical open, each listed in signoff/pending; its figures are in runs/signoff.csv | `top-signoff-8` |
 | Slice setup and hold, routed, SS and FF | no miss | setup +7.8 ps, hold +5.4 ps after the ECO stage (-5.4 ps in the ECO stage's own timing before it) | `slice-route-3`, `slice-signoff-8` |
 | Slice slew, routed | 320 ps at SS | none over after the ECO stage (77 pins over, worst 363.1 ps, before it) | `slice-route-3`, `slice-signoff-8` |
 | Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean on the ECO result at 128 partitions | `slice-signoff-8` |
 | Slice utilization | 46% (own tolerance 2 points) | 46.23% routed (ECO result) at 128 partitions; 44.1% at global placement | `make check-utilization` on `slice-route-3`, `make slice-check` in `slice-place-3` |
 | Channels between slices | at most 12 um | 11.610 um at 128 partitions (11.934 um at 256) | `make check-channels` on `top-route-6` |
 | Spine global route overflow | none | 0 on every layer at 128 partitions, with 13,986 nets of 100 um or more on M4 to M7 and a third of M4 kept from the global route (17,667 at 256, also 0) | `top-route-6`, `top-route-1` |
-| Top detailed route | no violation | 2,180 violations left after passes 0 to 2 (29,183 and 4,116 after the first two, 57 min), three fifths in the line-buffer fences' band of the spine's west 400 um; 44,975 after the only pass on `top-route-4`, 73,784 at 256 partitions; the flow now runs up to 16 passes, not yet run | `top-route-6`, `top-route-4`, `top-route-2` |
+| Top detailed route | no violation | 2,180 violations left after passes 0 to 2 (29,183 and 4,116 after the first two, 57 min), three fifths in the line-buffer fences' band of the spine's west 400 um; 44,975 after the only pass on `top-route-4`, 73,784 at 256 partitions; further passes are the next route run | `top-route-6`, `top-route-4`, `top-route-2` |
 | Slice clock insertion, skew | about 230 ps, 40 ps (plan) | port registers at a mean of 251.3 ps at SS, within 36.2 ps of it, and 161.1 ps within 43.6 ps at FF, at 128 partitions; at 256, registers at 240 to 295 ps at SS | `slice-signoff-8`, `slice-signoff-1` |
 | Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | missed at 128 partitions: 371.8 to 642.6 ps, skew 199.0 ps at SS; 270.0 to 459.9 ps, skew 138.8 ps at FF (flat, every register and macro pin of both levels; each slice spreads 103.3 ps over all its sinks, the top's registers 108.9 ps); 379.0 to 639.9 ps and 187.2 ps at SS on `top-route-4`; 762.4 ps and 266.1 ps at SS on the first routed top | `make check-clock-insertion` on `top-route-6`, `top-route-4`, `top-route-2` |
 | SLVT share | at most 35% | slice 5.25% (ECO result), top 10.01%, overall 6.23% at 128 partitions | `make check-slvt` on `slice-route-3`, `top-route-6` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.33% at 128 partitions; top VDD 2.0844% and VSS 1.60% from the 855 and 810 feed points at 128 partitions (VDD 1.9956% on `top-route-4`, whose VSS was not in one piece) | `slice-signoff-8`, `top-signoff-7` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.33% at 128 partitions; top VDD 2.0844% and VSS 1.60% from the 855 and 810 feed points at 128 partitions (VDD 1.9956% on `top-route-4`, whose VSS was not in one piece) | `slice-signoff-8`, `top-signoff-8`, `top-signoff-7` |
 | Scan shift, every chain | shifts its length | passes: the slice's 8 chains (longest 1,125 flops) and the top's 16 (longest 8,993), on the routed top at 128 partitions | `make scan-shift` on `slice-route-3`, `top-route-6` |
 | Four-state reset | no control output unknown | passes on the same databases | `make four-state` on `slice-route-3`, `top-route-6` |
 | Flat timing across the levels | clean | missed at 128 partitions: func SS -28.0 ps (25 endpoints, the merges' W data from the lane selects), func FF hold -51.1 ps (6,014 endpoints, the dealers' spare data first), shift SS +6,266.2 ps, shift FF hold -92.3 ps (115; the response FIFO's read pointer into its synchronizer), against -274.2 ps on `top-route-4` before `sched_clk` was balanced. On the first routed top: func SS -273.3 ps (786 endpoints) | `make check-flat-timing` on `top-route-6`, `top-route-4`, `top-route-2` |
@@ -123,21 +123,25 @@ detailed-route passes, fill, extraction and GDS with the eight ECO slices
 (`top-route-6`, runs/top-route-6.rst): the double-width clock rule only on
 clock nets of 100 um or more, a third of M4 and a sixth of M6 kept from the
 global route, `sched_clk` balanced to `core_clk`, and the row on the die's
-south edge cleared before the fill. Sign-off ran grid, ir, lvs, slack,
-electrical, clocks, routing, antenna and levels on it (`top-signoff-7`);
-the other checks last ran on `top-route-4` (`top-signoff-6`: SIGNOFF FAIL,
-21 passed, among them the bench on the final netlist, the proofs against the
-synthesized netlist and the RTL, crossings, power at 234.28 mW and the
-constraint checks). What is open now:
+south edge cleared before the fill. The first whole `signoff run` of the
+top read that layout (`top-signoff-8`, runs/top-signoff-8.rst, 3 h 1 min on
+14 jobs, with `--record`): SIGNOFF OPEN, 23 checks passed, among them the
+bench on the final netlist, the proofs against the synthesized netlist and
+the RTL, crossings, grid, power at 234.35 mW and the constraint checks, and
+the seven checks below are open, each on its pending row. An ECO stage on
+the routed top now exists (`make top-eco`, runs/top-eco-1.rst); sign-off
+has not read its result yet. What is open now:
 
 - The top's detailed route ran passes 0 to 2, which left 29,183, 4,116 and
   2,180 violations in 57 minutes on 14 threads (`top-route-6`; 44,975 after
   the only pass on `top-route-4`). Three fifths of the last lie in the
   line-buffer fences' band of the spine's west 400 um, on the lanes' line
-  selects and their logic. The route converges, and the committed flow now
-  runs up to 16 passes, which has not run yet. So sign-off's lvs check fails
-  on 79 shorts (1,507 on `top-route-4`), and its routing check on 24 of 27
-  items with 102 shorts (3,630 on `top-route-4`).
+  selects and their logic. The route converges, and further passes are the
+  next route run. So sign-off's lvs check fails on 79 shorts (1,507 on
+  `top-route-4`), its routing check on 24 of 27 items with 102 shorts
+  (3,630 on `top-route-4`), and its drc check, which ran to its end for the
+  first time, on 11 of 14 rules with 244 markers in the 893 windows that
+  it drew (`top-signoff-8`).
 - The top's timing on its routed wires (`top-signoff-7`, the slices as
   their timing views): setup -28.0 ps at SS in func on 28 endpoints, the
   merges' W data from the lane selects; hold -34.1 ps at FF in func on 5,373
@@ -145,9 +149,13 @@ constraint checks). What is open now:
   high gates, and at SS the dealers' spare data from the R data ports
   (-17.2 ps); hold in shift -42.0 ps at SS and -92.3 ps at FF, the response
   FIFO's read pointer into its synchronizer (-351.9 ps at SS before
-  `sched_clk` was balanced). The route stage repairs no hold, and no ECO
-  round on the routed top repairs it yet. Hold margins of 20 and 10 ps in
-  the tree's repair were tried and dropped (`top-route-5a`, `5b`).
+  `sched_clk` was balanced); `top-signoff-8` read the same. The route stage
+  repairs no hold. The ECO stage repairs slew and hold in both modes at SS,
+  TT and FF: on `top-route-6` its first step added 469 slew and 10,637 hold
+  buffers and took hold to +5.9, +8.0 and +5.0 ps on its own timing
+  (`top-eco-1`); see runs/top-eco-1.rst for its detailed route. Hold
+  margins of 20 and 10 ps in the tree's repair were tried and dropped
+  (`top-route-5a`, `5b`).
 - Flat timing across the levels on `top-route-6` reads the same: -28.0 ps
   of setup at SS in func, -51.1 ps of hold at FF in func and -92.3 ps in
   shift.
@@ -168,18 +176,14 @@ constraint checks). What is open now:
 - Static drop: VDD 2.0844% against the top's 2%, at a `core_clk` buffer at
   the die's east end, from the 855 feed points; VSS 1.60%, analysed now
   that the grid is in one piece (`top-signoff-7`).
-- Sign-off's levels check now reads the slice's current report
-  (`slice-signoff-9`) and passes. The top's record check finds no figures of
-  the top in runs/signoff.csv: they are to be written once the top's
-  figures settle.
+- Sign-off's levels check reads the slice's current report
+  (`slice-signoff-9`) and passes. The top's figures are in runs/signoff.csv
+  since `top-signoff-8`.
 - The scan enable's fan-out at the top is built by the placer's repair as a
   chain of buffers: on `top-route-4` the enable reaches the last SE pins
   8.71 ns after its pin at SS, inside the flow's 10 ns bound, but it is not
   a balanced tree, and only the flow times it, since sign-off holds the
   enable constant.
-- Sign-off's drc check has not run to its end at the top: it cuts 1,253
-  windows of 10 um on the first top, about four hours with 10 jobs, and it
-  waits for a detailed route that converges.
 - The slice flushes a line within 8 cycles of its last append only while no
   append takes the line's banks. With uniform keys it took up to 10 cycles,
   because appends win every bank conflict (doc/design_review.rst, open
@@ -223,6 +227,7 @@ Verilog for the four-state reset simulation, KLayout for the GDS, and rumur
 | `make top-place` | the top through placement, in build/rpu_top |
 | `make top-final` | the top through its tree, the route stage (flow/rpu_top/route.mk), fill, extraction and GDS |
 | `make top-final-image` | a picture of the final top with its wires |
+| `make top-eco` | the ECO round on the final top (flow/rpu_top/eco.mk), as variant eco; sign-off reads it with `-D top_results=build/rpu_top/results/asap7/rpu_top/eco` |
 | `make sim-checks`, `make check-layout` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, channels, flat timing, clock insertion |
 | `make signoff` | every level to GDS, then `signoff` and the project's own checks (hours, outside CI) |
 
