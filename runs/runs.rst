@@ -710,3 +710,23 @@ FF. A dash means the stage did not produce the figure.
      - drc open: 11 of 14 rules, 244 markers on 893 of 4,465 windows; routing open: 24 of 27 items, 102 shorts
      - -
      - SIGNOFF OPEN: 23 passed; open routing, ir (VDD 2.0844%), drc, lvs (79 shorts), slack, clocks (clock slew 64.8 ps at TT at 4 pins), electrical (222 pins over 320 ps at SS); figures written to runs/signoff.csv
+   * - top-eco-1a
+     - rpu_top
+     - probe: the ECO stage's first step on top-route-6, hold margin 10 ps, 4 threads, stopped before the detailed route
+     - -
+     - -
+     - -
+     - 0 (incremental global route, 992 s)
+     - -
+     - -
+     - 469 slew and 12,984 hold buffers; all legalized (at most 23.6 um); 26,592 nets to route again
+   * - top-eco-1
+     - rpu_top
+     - ECO stage on top-route-6: repair and global route, then two detailed-route passes; stopped in the third on DRT-1231
+     - -17.3 (SS, own timing, before routing)
+     - -
+     - +5.0 at FF, +5.9 at SS, +8.0 at TT (own timing, before routing; from -92.3, -42.0, -69.3)
+     - 0 (incremental global route, 536 s)
+     - 36,672 and 2,822 violations after passes 0 and 1
+     - -
+     - 469 slew and 10,637 hold buffers (9,342 endpoints under 5 ps); 21,326 nets to route again

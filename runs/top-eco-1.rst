@@ -59,12 +59,32 @@ Second step
 -----------
 
 Twice the second step's detailed route was stopped at its start by a
-guard that ends the round when the machine's free memory falls under
-3 GB, while ``top-signoff-8`` ran beside it; the first time the round was
-still one step, and it now keeps its database after the global route
-(``6_0_eco_grt.odb``), from which the second step starts. Its detailed
-route started again once sign-off had ended; its figures follow here when
-it ends.
+guard of this run's own, outside the flow, that ended the round when the
+machine's free memory fell under 3 GB, while ``top-signoff-8`` ran beside it; the first time the round was
+still one step, and since then it keeps its database after the global
+route (``6_0_eco_grt.odb``), from which the second step starts. Its third
+start, alone on the machine with 14 threads, ran as follows:
+
+=========================== ======================= =======================
+Detailed-route pass         ``top-route-6``         ``top-eco-1``
+=========================== ======================= =======================
+0                           29,183 (23 min)         36,672 (24 min 31 s)
+1                           4,116 (28 min)          2,822 (24 min 18 s)
+2                           2,180 (6 min)           stopped after 1 min 19 s
+=========================== ======================= =======================
+
+The round's first pass took as long as the route stage's own first pass,
+although only 21,326 nets lacked wires, so the round costs about as much
+as the route stage's passes; after its second pass it stood at fewer
+violations than the route stage had at the same pass. In the third pass it stopped
+with DRT-1231, a pin without an access point: the SE pin of the scan flop
+``u_merge_1.gen_slice[0].gen_line[0].low_data_n[5]``, whose neighbours in
+its row the round had not moved. The step now takes the wires off such a
+pin's net and routes again, four times at most, and the first step pads
+each new cell by one site on each side, as the slice's round does. Neither
+change has run yet, so the round has no routed database, no fresh
+extraction and no after-figures from routed wires; the next run of the
+stage gives them.
 
 Weaknesses
 ----------

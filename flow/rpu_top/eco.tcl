@@ -121,6 +121,21 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $locked] unchanged cells locked for legalization"
+# New cells keep one site free on each side, so that the pins of the cells
+# that they abut keep their access points, as in the slice's round
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        lappend new_cells [$inst getName]
+    }
+}
+if {[llength $new_cells] > 0} {
+    set padded [get_cells $new_cells]
+    if {[llength $padded] != [llength $new_cells]} {
+        flow::fail "found [llength $padded] of the [llength $new_cells] new cells to pad"
+    }
+    set_placement_padding -instances $padded -left 1 -right 1
+}
 if {[catch {detailed_placement -max_displacement $::env(TOP_ECO_DISPLACEMENT)} message]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED

@@ -19,7 +19,42 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set_thread_count $::env(TOP_ECO_DRT_THREADS)
 puts "eco: detailed route on [thread_count] threads"
-log_cmd detailed_route {*}$route_args
+# The router can stop on a pin without an access point (DRT-1231): on
+# top-eco-1 it stopped so in its third pass, on a scan flop's SE pin whose
+# row neighbours the round had not moved. That net's wires are taken off
+# and the route runs again, four times at most.
+set block [flow::block]
+set route_log $::env(LOG_DIR)/eco_detailed_route.log
+for {set attempt 1} {1} {incr attempt} {
+    puts "eco: detailed route, attempt $attempt"
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+        break
+    }
+    set stream [open $route_log]
+    set text [read $stream]
+    close $stream
+    set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $text]
+    if {$attempt >= 4 || [llength $pins] == 0} {
+        flow::fail "detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+        set split [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            flow::fail "no cell for the pin $pin without access"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        puts "eco: [$net getName] routed again for the pin $pin without access"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
 set violations [drt::detailed_route_num_drvs]
 puts "eco: the detailed route left $violations violations"
 

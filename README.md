@@ -153,7 +153,10 @@ has not read its result yet. What is open now:
   repairs no hold. The ECO stage repairs slew and hold in both modes at SS,
   TT and FF: on `top-route-6` its first step added 469 slew and 10,637 hold
   buffers and took hold to +5.9, +8.0 and +5.0 ps on its own timing
-  (`top-eco-1`); see runs/top-eco-1.rst for its detailed route. Hold
+  (`top-eco-1`). Its detailed route reached 2,822 violations after two
+  passes (4,116 on the route stage at the same pass) and then stopped on a
+  pin without an access point, which the stage now routes again; so the
+  round has no routed result yet (runs/top-eco-1.rst). Hold
   margins of 20 and 10 ps in the tree's repair were tried and dropped
   (`top-route-5a`, `5b`).
 - Flat timing across the levels on `top-route-6` reads the same: -28.0 ps
