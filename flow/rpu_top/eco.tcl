@@ -123,19 +123,23 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $locked] unchanged cells locked for legalization"
 # New cells keep one site free on each side, so that the pins of the cells
 # that they abut keep their access points, as in the slice's round
+# (by exact name, since a pattern takes the brackets in the names of the
+# merges' lanes for character classes)
 set new_cells {}
 foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
-        lappend new_cells [$inst getName]
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        set cell [sta::find_instance $name]
+        if {$cell eq "NULL" || $cell eq ""} {
+            flow::fail "no timing instance for the new cell $name"
+        }
+        lappend new_cells $cell
     }
 }
 if {[llength $new_cells] > 0} {
-    set padded [get_cells $new_cells]
-    if {[llength $padded] != [llength $new_cells]} {
-        flow::fail "found [llength $padded] of the [llength $new_cells] new cells to pad"
-    }
-    set_placement_padding -instances $padded -left 1 -right 1
+    set_placement_padding -instances $new_cells -left 1 -right 1
 }
+puts "eco: [llength $new_cells] new cells padded by a site on each side"
 if {[catch {detailed_placement -max_displacement $::env(TOP_ECO_DISPLACEMENT)} message]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
