@@ -11,7 +11,8 @@ GDS views. It took 3 h 1 min on 14 jobs and ended in SIGNOFF OPEN: 23 checks pas
 row), and frozen, antenna, rebuilt and record had nothing to judge.
 
 Until this run the top's drc check had never run to its end
-(``top-signoff-1`` stopped it after 114 windows); here it ran in 68 minutes.
+(``top-signoff-1`` stopped it after 114 windows); here it ended 68 minutes
+into the run, beside the other checks.
 
 Checks
 ------
