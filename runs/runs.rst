@@ -716,7 +716,7 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - -
-     - 0 (incremental global route, 992 s)
+     - not reported (incremental global route, 992 s)
      - -
      - -
      - 469 slew and 12,984 hold buffers; all legalized (at most 23.6 um); 26,592 nets to route again
@@ -726,7 +726,17 @@ FF. A dash means the stage did not produce the figure.
      - -17.3 (SS, own timing, before routing)
      - -
      - +5.0 at FF, +5.9 at SS, +8.0 at TT (own timing, before routing; from -92.3, -42.0, -69.3)
-     - 0 (incremental global route, 536 s)
+     - not reported (incremental global route, 536 s)
      - 36,672 and 2,822 violations after passes 0 and 1
      - -
      - 469 slew and 10,637 hold buffers (9,342 endpoints under 5 ps); 21,326 nets to route again
+   * - top-eco-2a
+     - rpu_top
+     - the ECO stage's first step again, with each new cell padded by a site on each side
+     - -17.3 (SS, own timing, before routing)
+     - -
+     - +5.0 at FF (own timing, before routing)
+     - not reported (incremental global route, 429 s)
+     - -
+     - -
+     - the same 11,106 new cells; every moved cell legalized, at most 24.3 um

@@ -45,8 +45,12 @@ Setup after, SS                    \-                    -17.3 ps
 Pins over slew after (estimated)   0                     0
 Legalization                       all placed, at most 23.6 um moved   all placed
 Nets to route again                26,592                21,326
-Incremental global route           992 s, no overflow    536 s, no overflow
+Incremental global route           992 s                 536 s
 ================================== ===================== =====================
+
+The incremental global route printed no overflow and wrote no congestion
+report in either run; it reports no overflow figure of its own, so none
+is given here.
 
 The probe's own before and after lines read the first path group's worst
 path, not the worst over all groups (+107 ps of setup where the W data read
@@ -81,10 +85,13 @@ with DRT-1231, a pin without an access point: the SE pin of the scan flop
 ``u_merge_1.gen_slice[0].gen_line[0].low_data_n[5]``, whose neighbours in
 its row the round had not moved. The step now takes the wires off such a
 pin's net and routes again, four times at most, and the first step pads
-each new cell by one site on each side, as the slice's round does. Neither
-change has run yet, so the round has no routed database, no fresh
-extraction and no after-figures from routed wires; the next run of the
-stage gives them.
+each new cell by one site on each side, as the slice's round does. The first step ran
+again with the padding (``top-eco-2a``): the same repair, and every one of
+the 11,086 cells that the legalizer moved found a place with a free site
+on each side (at most 24.3 um from where the repair put it), and the
+incremental global route took 429 s. The retry has not run yet, so the
+round has no routed database, no fresh extraction and no after-figures
+from routed wires; the next run of the stage gives them.
 
 Weaknesses
 ----------
