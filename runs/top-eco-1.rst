@@ -97,10 +97,12 @@ Weaknesses
 ----------
 
 - Ten thousand hold buffers for about 5,400 endpoints that sign-off counts
-  at FF: most of the misses are scan inputs whose chain crosses between
-  the trees of different clock gates (a line's low and high gates, for
-  one), so stitching the chains by clock tree as well as by place would
-  remove most of them at the source. The round repairs them one by one.
+  at FF. The worst misses are a scan input between the trees of a line's
+  low and high gates, the dealers' spare data from the R data ports and
+  the command stream's inputs; how the 5,400 split between scan inputs and
+  functional paths was not counted. Stitching the chains by clock tree as
+  well as by place would remove the scan part at its source; the round
+  repairs every miss one by one.
 - The round times the wires it keeps on the route stage's extraction and
   the nets it changes on estimates; its after-figures come from a fresh
   extraction of its own, not from sign-off's.
