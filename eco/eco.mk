@@ -27,7 +27,7 @@ b0_seen = for entry in $(B0_SEEN); do \
 		fi; \
 	done
 
-.PHONY: b0-sources bench-b0 bench-b0-cases
+.PHONY: b0-sources bench-b0 bench-b0-cases bench-b0-sweep-32b bench-b0-sweep-16b
 
 # Copy the base sources and apply the RTL patches, then the bench patches
 $(B0_SRC)/.patched: $(B0_BASE) $(B0_PATCHES)
@@ -58,6 +58,12 @@ bench-b0: b0-sources
 	done < $(B0_SRC)/tb/runs.txt; \
 	if [ $$failed -ne 0 ]; then echo "bench-b0: failed"; exit 1; fi; \
 	echo "bench-b0: every run passed and reached its cases"
+
+# The throughput sweeps of tb/bench.mk on the B0 sources
+bench-b0-sweep-32b bench-b0-sweep-16b: bench-b0-sweep-%: b0-sources
+	@rtl="$$(echo $(B0_SRC)/rtl/common/*.sv $(B0_SRC)/rtl/slice/*.sv $(B0_SRC)/rtl/top/*.sv)"; \
+	bench="$$(echo $(B0_SRC)/model/rpu_ref_pkg.sv $(B0_SRC)/tb/models/*.sv $(B0_SRC)/tb/*.sv)"; \
+	$(MAKE) --no-print-directory bench-sweep-$* BENCH_DIR=$(B0_DIR) BENCH_RTL="$$rtl" BENCH_SOURCES="$$bench"
 
 # Build the bench once for each bad input of tests/cases/b0_cases.txt, and
 # pass only when each run fails first with the message of its own check, or

@@ -23,7 +23,7 @@ SLICE_RESET_RUN := +seed=15
 BENCH_WIDE_DIR = $(BENCH_DIR)/wide
 BENCH_WIDE_RUN := $(SLICE_RESET_RUN) +slice_partitions=256
 
-.PHONY: bench bench-flushbound-case bench-slicereset-case
+.PHONY: bench bench-flushbound-case bench-slicereset-case bench-dealer-case
 
 $(BENCH_DIR)/obj/Vrpu_tb: $(BENCH_RTL) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
@@ -131,3 +131,66 @@ SLICE_RESET_CASE_MESSAGE := %Error: .*Assertion failed in $(SLICE_RESET_TOP)\.du
 
 bench-slicereset-case: $(BENCH_RTL) $(BENCH_SOURCES) $(SLICE_RESET_CASE_PATCH)
 	$(call bench_case,bench-slicereset-case,$(SLICE_RESET_CASE_DIR),$(SLICE_RESET_CASE_PATCH),$(SLICE_RESET_RUN),the flush bound blind to short resets,$(SLICE_RESET_CASE_MESSAGE),the flush bound,$(SLICE_RESET_TOP))
+
+# A column buffer of two R beats a slice lets one slice's stall stop its
+# port's R channel, so the rows32 run must stop under its floor
+DEALER_CASE_DIR := build/dealer/case
+DEALER_CASE_PATCH := tests/cases/dealer_depth_two.patch
+DEALER_CASE_RUN := +test=rows32 +seed=2
+DEALER_CASE_MESSAGE := BENCH FAIL at .*: throughput: .* under the floor
+
+bench-dealer-case: $(BENCH_RTL) $(BENCH_SOURCES) $(DEALER_CASE_PATCH)
+	$(call bench_case,bench-dealer-case,$(DEALER_CASE_DIR),$(DEALER_CASE_PATCH),$(DEALER_CASE_RUN),a column buffer of two beats,$(DEALER_CASE_MESSAGE),the 32 B throughput floor,rpu_tb)
+
+# Throughput sweeps over key sets and read latencies, outside make bench.
+# Latencies are the memory's setting, and its R beat follows the AR handshake
+# by the setting plus one cycle.
+# Each run is the bench's own run with plusargs, and its log is read, not its
+# exit status; a sweep fails when a run is under its floor or ends without
+# its figure, and prints the spread.
+SWEEP_DIR = $(BENCH_DIR)/sweep
+SWEEP_JOBS ?= 8
+SWEEP_KEYSETS ?= $(shell seq 1 200)
+SWEEP_32B_LATENCY ?= 40
+SWEEP_16B_SEEDS ?= 1 2 3 4 5 6 7 8
+SWEEP_16B_LATENCIES ?= 40 45 50 55 56 57
+
+.PHONY: bench-sweep-32b bench-sweep-16b
+
+# 32 B rows: one rows32 job per key set
+bench-sweep-32b: $(BENCH_DIR)/obj/Vrpu_tb
+	@rm -rf $(SWEEP_DIR)/32b && mkdir -p $(SWEEP_DIR)/32b
+	@for k in $(SWEEP_KEYSETS); do echo $$k; done | xargs -P $(SWEEP_JOBS) -I{} sh -c \
+		'$(BENCH_DIR)/obj/Vrpu_tb +test=rows32 +seed=2 +keyset_first={} +keyset_count=1 +read_latency=$(SWEEP_32B_LATENCY) +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $(SWEEP_DIR)/32b/keyset_{}.log 2>&1' || true
+	@under=0; missing=0; \
+	for k in $(SWEEP_KEYSETS); do \
+		log=$(SWEEP_DIR)/32b/keyset_$$k.log; \
+		figure=$$(sed -n 's/^FIGURE rows_per_cycle_32b_keyset_[0-9]* //p' $$log); \
+		appends=$$(sed -n 's/.*rows32: \([0-9]*\) appends in job cycles.*/\1/p' $$log); \
+		if [ -z "$$figure" ] || [ -z "$$appends" ]; then echo "keyset $$k: no figure"; missing=$$((missing + 1)); continue; fi; \
+		if grep -q 'BENCH FAIL\|%Error' $$log; then under=$$((under + 1)); echo "keyset $$k: $$figure ($$appends appends), $$(grep -m1 'BENCH FAIL\|%Error' $$log)"; fi; \
+		echo "$$appends $$k $$figure" >> $(SWEEP_DIR)/32b/summary.txt; \
+	done; \
+	[ -s $(SWEEP_DIR)/32b/summary.txt ] && sort -n $(SWEEP_DIR)/32b/summary.txt | awk 'NR == 1 {print "worst: key set " $$2 ", " $$3 " rows per cycle (" $$1 " appends)"} END {print "best: key set " $$2 ", " $$3 " rows per cycle (" $$1 " appends)"}'; \
+	echo "32 B, read latency setting $(SWEEP_32B_LATENCY): $$(echo $(SWEEP_KEYSETS) | wc -w) key sets, $$under under the floor, $$missing without a figure"; \
+	[ $$under -eq 0 ] && [ $$missing -eq 0 ]
+
+# 16 B rows: the workload run at each seed and read latency
+bench-sweep-16b: $(BENCH_DIR)/obj/Vrpu_tb
+	@rm -rf $(SWEEP_DIR)/16b && mkdir -p $(SWEEP_DIR)/16b
+	@for l in $(SWEEP_16B_LATENCIES); do for s in $(SWEEP_16B_SEEDS); do echo "$$s $$l"; done; done | xargs -P $(SWEEP_JOBS) -L 1 sh -c \
+		'$(BENCH_DIR)/obj/Vrpu_tb +test=workload +seed=$$0 +read_latency=$$1 +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $(SWEEP_DIR)/16b/seed_$$0_latency_$$1.log 2>&1' || true
+	@under=0; missing=0; \
+	for l in $(SWEEP_16B_LATENCIES); do \
+		figures=""; \
+		for s in $(SWEEP_16B_SEEDS); do \
+			log=$(SWEEP_DIR)/16b/seed_$${s}_latency_$$l.log; \
+			figure=$$(sed -n 's/^FIGURE rows_per_cycle //p' $$log); \
+			if [ -z "$$figure" ]; then missing=$$((missing + 1)); figures="$$figures none"; continue; fi; \
+			if grep -q 'BENCH FAIL\|%Error' $$log; then under=$$((under + 1)); fi; \
+			figures="$$figures $$figure"; \
+		done; \
+		echo "16 B, read latency setting $$l, seeds $(SWEEP_16B_SEEDS):$$figures"; \
+	done; \
+	echo "16 B: $$under runs under the floor, $$missing without a figure"; \
+	[ $$under -eq 0 ] && [ $$missing -eq 0 ]

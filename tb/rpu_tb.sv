@@ -877,8 +877,10 @@ module rpu_tb;
     endfunction
 
     // Count the appends of one job inside a window of its steady state, on a memory that never stalls, answers
-    // each read in order 40 cycles after its AR and each write 20 cycles after its W
-    task automatic sustained(job_t job, bit [31:0] window_start, bit [31:0] window_end, string figure, real floor);
+    // each read in order one cycle more than the given read latency after its AR handshake and each write 20
+    // cycles after its W
+    task automatic sustained(job_t job, bit [31:0] window_start, bit [31:0] window_end, string figure, real floor,
+                             int read_latency = 40);
       bit [31:0] first [SLICES];
       bit [31:0] last [SLICES];
       rpu_packet appends [SLICES];
@@ -887,7 +889,7 @@ module rpu_tb;
       int peak;
       real rate;
 
-      memory_quiet(40);
+      memory_quiet(read_latency);
       u_mem0.b_latency = 20;
       u_mem1.b_latency = 20;
       write_reg(0, 1, REG_WINDOW_START, {32'h0, window_start});
@@ -999,21 +1001,50 @@ module rpu_tb;
 
     // Tests
 
+    // +read_latency=N sets the memory's read latency in place of 40 (the R beat follows the AR handshake by
+    // N + 1 cycles)
     task automatic test_workload();
       job_t job = new_job(65536, 0, 0, 0);
+      int latency;
+      if (!$value$plusargs("read_latency=%d", latency))
+        latency = 40;
       fill_uniform();
-      sustained(job, 32'd1500, 32'd5595, "rows_per_cycle", 7.95);
+      sustained(job, 32'd1500, 32'd5595, "rows_per_cycle", 7.95, latency);
     endtask
 
     // A slice that sustains half a row of 32 B per cycle can lose at most one row to the window's phase at each
-    // edge of the window, so the floor is 4 rows per cycle less two rows per slice over the window's length
+    // edge of the window, so the floor is 4 rows per cycle less two rows per slice over the window's length.
+    // Each key set is a job of 40,000 rows of 32 B with uniform random keys, SHIFT 0 and no hash, whose keys
+    // and columns follow from the key set's number alone, on a memory that answers each read 41 cycles after
+    // its AR handshake (a read latency setting of 40). The listed key sets are the six lowest of key sets 1 to
+    // 200 when one slice's stall stopped the port's R channel for its other slices. +keyset_first=N
+    // +keyset_count=M runs key sets N to N+M-1 in place of the list, and +read_latency=N sets the memory's read
+    // latency, whose R beat follows the AR handshake by N + 1 cycles.
     task automatic test_rows32();
-      job_t job = new_job(65536, 1, 0, 0);
+      int keysets [$] = '{13, 17, 60, 110, 129, 150};
       bit [31:0] window_start = 32'd1500;
-      bit [31:0] window_end = 32'd9691;
-      fill_uniform();
-      sustained(job, window_start, window_end, "rows_per_cycle_32b",
-                4.0 - real'(2 * SLICES) / real'(window_end - window_start + 1));
+      bit [31:0] window_end = 32'd5595;
+      int first_keyset;
+      int keyset_count;
+      int latency;
+      if (!$value$plusargs("read_latency=%d", latency))
+        latency = 40;
+      if ($value$plusargs("keyset_first=%d", first_keyset)) begin
+        if (!$value$plusargs("keyset_count=%d", keyset_count))
+          keyset_count = 1;
+        keysets.delete();
+        for (int k = 0; k < keyset_count; k++)
+          keysets.push_back(first_keyset + k);
+      end
+      foreach (keysets[k]) begin
+        job_t job;
+        void'($urandom(keysets[k]));
+        job = new_job(40000, 1, 0, 0);
+        fill_uniform();
+        note($sformatf("rows32: key set %0d", keysets[k]));
+        sustained(job, window_start, window_end, $sformatf("rows_per_cycle_32b_keyset_%0d", keysets[k]),
+                  4.0 - real'(2 * SLICES) / real'(window_end - window_start + 1), latency);
+      end
     endtask
 
     task automatic test_sorted();

@@ -1,6 +1,6 @@
 # rpu_top datapath fences
 
-# Fence each slice's share of the dealers' staging registers and of the
+# Fence each slice's column buffer in the dealers and its share of the
 # merges' line buffers half way along its link. Left to the placer, a
 # register between two far points may sit anywhere on the line between them,
 # so the 256 staging bits of one slice spread over 500 um and their select
@@ -52,9 +52,9 @@ set staging {}
 set lines {}
 foreach inst [[flow::block] getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_dealer_(\d)\.stage_low_q\\\[(\d+)\\\]} $name -> port bit]} {
-    dict lappend staging $port,[expr {$bit / 256}] $inst
-  } elseif {[regexp {^u_dealer_(\d)\.gen_slice\\\[(\d)\\\]\.(?:show_high_q|credit_return_q)} $name -> port slice]} {
+  if {[regexp {^u_dealer_(\d)\.gen_slice\\\[(\d)\\\]\.} $name -> port slice]} {
+    # The slice's column buffer: its entries, their clock gates, the credit
+    # count and the pointers
     dict lappend staging $port,$slice $inst
   } elseif {[regexp {^u_merge_(\d)\.gen_slice\\\[(\d)\\\]\.(?:gen_line\\\[|gen_lane\\\[|u_address|u_cursor_gate)} $name -> port slice]} {
     dict lappend lines $port,$slice $inst
@@ -67,37 +67,7 @@ foreach inst [[flow::block] getInsts] {
   }
 }
 
-# Add the gate that drives each staging flop alone, which is the staging
-# multiplexer. Left out, it sits by its data inputs at the west end, and
-# the select and the result both cross the link (top-place-12).
-proc d_drivers {flops} {
-  set found {}
-  foreach flop $flops {
-    set iterm [$flop findITerm D]
-    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [llength [$net getITerms]] != 2} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {[$other isOutputSignal] && ![[$inst getMaster] isSequential]} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
-foreach key [dict keys $staging] {
-  set multiplexed {}
-  foreach inst [dict get $staging $key] {
-    if {[string match {*stage_low_q*} [$inst getName]]} {
-      lappend multiplexed $inst
-    }
-  }
-  dict lappend staging $key {*}[d_drivers $multiplexed]
-}
-
-# Put each share of staging registers half way between the west units and
+# Put each column buffer half way between the west units and
 # its slice's stage. Put the line buffers nearer the west end, at 35% of the
 # way, because the AW and W paths from them carry the lanes and their join,
 # while the paths into them carry no logic (top-place-13).
@@ -108,8 +78,13 @@ foreach key [dict keys $staging] {
 # against the stage band (74 um off the centre line), their flush links and
 # W data shared the bands beside the slices' port edges, where two thirds of
 # the first detailed route's violations lay (top-route-2).
-set staging_height 12.0
-set staging_offset 12.0
+# A column buffer holds six R beats (3,100 cells, 1,130 um2), so its fence
+# is 20 um tall and filled to 62%, which keeps it about 90 um wide between
+# its neighbours 112 um apart. It lies 3 um off the centre line and ends
+# below the reset repeater that stands 30 um off it.
+set staging_height 20.0
+set staging_offset 13.0
+set staging_fill 0.62
 # The line buffer fences are filled to 22.5%: at 25% (36 um tall) the global
 # placer diverged in one of them twice (GPL-0305, lines_1_1), once its
 # routability and timing inflation had added a third to the cells' area
@@ -153,7 +128,7 @@ for {set port 0} {$port < 2} {incr port} {
       }
     }
     datapath_fence staging_${port}_$slice [expr {($west_x + $stage_x) / 2.0}] \
-      [expr {$spine_y + $staging_offset * $side}] $staging_height 0.30 [dict get $staging $port,$slice]
+      [expr {$spine_y + $staging_offset * $side}] $staging_height $staging_fill [dict get $staging $port,$slice]
     datapath_fence lines_${port}_$slice [expr {0.35 * $stage_x}] \
       [expr {$spine_y + $lines_offset * $side}] $lines_height $lines_fill [dict get $lines $port,$slice]
   }

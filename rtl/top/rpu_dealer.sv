@@ -1,6 +1,9 @@
 // Column dealer
 
-module rpu_dealer (
+module rpu_dealer #(
+  // R beats that each slice's buffer holds
+  parameter int DEPTH = 6
+) (
   input  logic              clk,
   input  logic              reset_n,
   input  logic              scan_en,
@@ -36,16 +39,9 @@ module rpu_dealer (
   logic              head_clk;
   logic              spare_clk;
 
-  logic [3:0]        ready_q;
+  logic [3:0]        room_q;
   logic              move;
-
-  logic [3:0][255:0] stage_low_q;
-  logic [255:0]      stage_high_q;
-  logic [3:0][1:0]   stage_column_q;
-  logic [3:0]        stage_valid_q;
-  logic [3:0]        stage_upper_q;
-  logic [3:0][1:0]   next_column_q;
-  logic [3:0][2:0]   credit_q;
+  logic [3:0]        holding_q;
 
   // Take a local copy of the reset. A module of its own keeps synthesis from
   // merging the copies of all units into one flop.
@@ -56,7 +52,7 @@ module rpu_dealer (
   );
 
   // Capture R beats into the skid buffer. The head entry always holds the
-  // oldest beat, so the staging registers read it from flops and no entry
+  // oldest beat, so the slices' buffers read it from flops and no entry
   // select fans out across the spine. The spare entry moves up behind it.
   assign capture = rvalid & rready;
   assign head_load = (capture & ((count_q == 2'd0) | ((count_q == 2'd1) & move)))
@@ -93,8 +89,11 @@ module rpu_dealer (
     read_error <= capture & (rresp != 2'd0);
   end
 
-  // Move the head beat to its slice
-  assign move = (count_q != 2'd0) & ready_q[head_slice];
+  // Move the head beat into its slice's buffer. Each slice has a buffer of
+  // its own, so a slice that takes no column beats holds up the other slices
+  // of the port only once its buffer is full and its next beat reaches the
+  // head.
+  assign move = (count_q != 2'd0) & room_q[head_slice];
 
   // RREADY stays high only while a beat taken next cycle has room.
   assign count_next = count_q + {1'b0, capture} - {1'b0, move};
@@ -109,22 +108,46 @@ module rpu_dealer (
     end
   end
 
-  // Hold the high half of the head for one cycle. One register serves all
-  // four slices, because each reads it only in the cycle after its move.
-  always_ff @(posedge clk) begin
-    stage_high_q <= head_data[511:256];
-  end
-
-  // Send each staged beat as two column beats
+  // Each slice has a buffer of DEPTH R beats beside its stage and sends each
+  // beat as two column beats, each on a column credit of its own
   for (genvar i = 0; i < 4; i++) begin : gen_slice
-    logic move_here;
-    logic show_high_q;
-    logic credit_return_q;
+    logic                   move_here;
+    logic [DEPTH-1:0]       write_select_q;
+    logic [DEPTH-1:0]       read_select_q;
+    logic [DEPTH-1:0][511:0] entry_q;
+    logic [$clog2(DEPTH+1)-1:0] fill_q;
+    logic [$clog2(DEPTH+1)-1:0] fill_next;
+    logic [511:0]           oldest;
+    logic                   upper_q;
+    logic                   credit_return_q;
+    logic [2:0]             credit_q;
+    logic                   send;
+    logic                   pop;
+    logic [1:0]             next_column_q;
 
     assign move_here = move & (head_slice == 2'(i));
 
-    // Register returned credits beside the staging register, half way to the
-    // slice, because a far slice's credit crosses 830 um to reach the counts
+    // Each entry loads the head when the beat moves to it
+    for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
+      logic entry_clk;
+      rpu_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (move_here & write_select_q[k]),
+        .scan_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+      always_ff @(posedge entry_clk) begin
+        entry_q[k] <= head_data;
+      end
+    end
+
+    always_comb begin
+      oldest = '0;
+      for (int k = 0; k < DEPTH; k++)
+        oldest = oldest | (entry_q[k] & {512{read_select_q[k]}});
+    end
+
+    // Register returned credits beside the buffer
     always_ff @(posedge clk) begin
       if (!local_reset_n) begin
         credit_return_q <= 1'b0;
@@ -133,75 +156,66 @@ module rpu_dealer (
       end
     end
 
-    // Register whether the slice can take a beat next cycle. Its staging
-    // register is free unless a beat moves in now, and it needs credit for
-    // both halves. The move then reads one flop for each slice, instead of
-    // the staging state and a credit compare that sit by the slice.
-    always_ff @(posedge clk) begin
-      if (!local_reset_n) begin
-        ready_q[i] <= 1'b1;
-      end else begin
-        ready_q[i] <= ~move_here & ((credit_q[i] + {2'd0, credit_return_q}) >= 3'd2);
-      end
-    end
+    // Send a half whenever the buffer holds a beat and a credit is at hand,
+    // including one that returns in this cycle. The lower half goes first.
+    assign send = (fill_q != '0) & ((credit_q != 3'd0) | credit_return_q);
+    assign pop = send & upper_q;
+    assign fill_next = fill_q + move_here - pop;
 
     always_ff @(posedge clk) begin
       if (!local_reset_n) begin
-        stage_valid_q[i] <= 1'b0;
-        stage_upper_q[i] <= 1'b0;
+        write_select_q <= DEPTH'(1);
+        read_select_q <= DEPTH'(1);
+        fill_q <= '0;
+        upper_q <= 1'b0;
+        credit_q <= 3'd4;
+        room_q[i] <= 1'b1;
+        holding_q[i] <= 1'b0;
       end else begin
-        stage_valid_q[i] <= move_here | (stage_valid_q[i] & ~stage_upper_q[i]);
-        stage_upper_q[i] <= ~move_here & stage_valid_q[i] & ~stage_upper_q[i];
+        if (move_here)
+          write_select_q <= {write_select_q[DEPTH-2:0], write_select_q[DEPTH-1]};
+        if (pop)
+          read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
+        fill_q <= fill_next;
+        upper_q <= upper_q ^ send;
+        credit_q <= credit_q - {2'd0, send} + {2'd0, credit_return_q};
+        room_q[i] <= fill_next < DEPTH;
+        holding_q[i] <= fill_next != '0;
       end
     end
 
-    // The low half goes out first and then takes the high half. An idle
-    // slice takes the head's low half whether it moves or not. The select
-    // is a copy of the move, which equals valid and not upper next cycle, so
-    // that it can sit with the staging register by the slice.
-    always_ff @(posedge clk) begin
-      show_high_q <= move_here;
-    end
-
-    always_ff @(posedge clk) begin
-      stage_low_q[i] <= show_high_q ? stage_high_q : head_data[255:0];
-    end
-
-    always_ff @(posedge clk) begin
-      if (move_here) begin
-        stage_column_q[i] <= next_column_q[i];
-      end
-    end
-
-    // Track the column of the next beat
+    // Track the column of the oldest beat
     always_ff @(posedge clk) begin
       if (job_start) begin
-        next_column_q[i] <= 2'd0;
-      end else if (move_here) begin
-        if (next_column_q[i] == {four_columns, 1'b1}) begin
-          next_column_q[i] <= 2'd0;
+        next_column_q <= 2'd0;
+      end else if (pop) begin
+        if (next_column_q == {four_columns, 1'b1}) begin
+          next_column_q <= 2'd0;
         end else begin
-          next_column_q[i] <= next_column_q[i] + 2'd1;
+          next_column_q <= next_column_q + 2'd1;
         end
       end
     end
 
-    // Reserve both halves when the beat moves
+    // Drive the spine stage in complement, straight from the oldest entry,
+    // so that a credit that returns in cycle c carries a half in cycle c
+    assign col_valid[i] = send;
+    assign col_data_n[i] = ~(upper_q ? oldest[511:256] : oldest[255:0]);
+    assign col_column_n[i] = ~next_column_q;
+    assign col_last_n[i] = ~upper_q;
+
+`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (!local_reset_n) begin
-        credit_q[i] <= 3'd4;
-      end else begin
-        credit_q[i] <= credit_q[i] - {1'b0, move_here, 1'b0} + {2'd0, credit_return_q};
+      if (local_reset_n) begin
+        if (move_here && fill_q == DEPTH)
+          $error("dealer: a beat moved into the full buffer of slice %0d", i);
+        if (credit_q + {2'd0, credit_return_q} > 3'd4)
+          $error("dealer: slice %0d holds more than four column credits", i);
       end
     end
-
-    // Drive the spine stage in complement
-    assign col_valid[i] = stage_valid_q[i];
-    assign col_data_n[i] = ~stage_low_q[i];
-    assign col_column_n[i] = ~stage_column_q[i];
-    assign col_last_n[i] = ~stage_upper_q[i];
+`endif
   end
 
-  assign dealer_empty = (count_q == 2'd0) & ~(|stage_valid_q);
+  assign dealer_empty = (count_q == 2'd0) & ~(|holding_q);
 
 endmodule
