@@ -205,8 +205,19 @@ module rpu_dealer #(
     assign col_last_n[i] = ~upper_q;
 
 `ifndef SYNTHESIS
+    // A beat moves only into a buffer with room, and credits never exceed the
+    // slice's four ingress slots. Judge only after a reset has acted, since a
+    // gate-level run starts every register at random.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (local_reset_n) begin
+      if (!local_reset_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (local_reset_n && reset_seen) begin
         if (move_here && fill_q == DEPTH)
           $error("dealer: a beat moved into the full buffer of slice %0d", i);
         if (credit_q + {2'd0, credit_return_q} > 3'd4)
