@@ -171,8 +171,9 @@ entry says what the design now does.
        only at credit accepts a beat with no room for it.
      - serious
      - RREADY is high only while the skid buffer has room after the
-       current cycle's moves, and the head moves on only when its slice's
-       link is free and it has credit.
+       current cycle's moves, and the head moves on only into a slice's
+       column buffer with room; the buffer sends each column beat on a
+       credit of its own.
      - run ``backpressure`` with a reordering, bunching memory
    * - DR-16
      - A core reset alone in the middle of a command packet clears the

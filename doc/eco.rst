@@ -115,8 +115,9 @@ cursor access took the port). These extra cycles are not counted. The yield
 fire assertion in eco/eco_a.patch is written for the combinational yield, so
 the registered yield must change it to exempt them. Only the drain queues
 partial lines, after the job's last row has left F2, so no row ever yields to
-a partial line. Each start under priority comes one cycle later, and the trial
-below shows the cost. The registered yield needs one more flip-flop
+a partial line. Each start under priority comes one cycle later, which
+cost ``workload`` 7.938 against B0's 7.969 at seed 1 on the RTL before the
+credit mends (run ``b0-seeds-1``); it has not been measured since. The registered yield needs one more flip-flop
 (``spare_0_18``) and about six gates.
 
 Conflict stall count (ECO B)
@@ -171,50 +172,42 @@ count assertion below checks this.
 Throughput
 ----------
 
-The bench prints the ``workload`` and ``rows32`` figures and compares neither
-with a limit. Sign-off's goal holds the 16 B figure (``bench_rows_per_cycle``,
-from ``workload`` with seed 1) to at least 7.95 rows per cycle. The 32 B
-figure has no checked limit. Its target of 4 is the W ports' bound, which the
-base misses by 0.1% (3.997), so B0 reports it against the base.
+The bench holds the ``workload`` figure to at least 7.95 rows per cycle and
+each ``rows32`` key set to 16,368 appends in its window, four rows per cycle
+less two rows per slice. Sign-off's goal holds the 16 B figure
+(``bench_rows_per_cycle``, from ``workload`` with seed 1) to at least 7.95
+rows per cycle.
 
 Under priority a full line requests all four banks at its start, so the row
 in F2 yields once for each line started. With the W port taking one line
 every four cycles from each slice, appends fall to 3/4 row per cycle while the
 priority lasts, the queue drains by 1/16 line per cycle, and going from 24 to
 16 takes at least 128 cycles. Each such episode costs a slice at least 32
-appends, and the slice holds its port's R skid buffer while it stalls, so the
-other slices of that port wait as well. The base ``workload`` run counts
-32,736 appends in a window of 4,093 cycles, 196 appends (about 24 a slice)
-more than 7.95 needs, so one episode in the window in every slice would take
-the figure under the goal.
+appends; the slice's beats then wait in its column buffer in the dealer,
+which holds six R beats, while the port's other slices go on.
 
-The base testbench was run on the B0 RTL of eco/, with its model made with
-``REV_B0`` so that 0x0804 is not compared after a job, for seeds 1 to 12,
-and the registered yield was tried the same way on a copy of that RTL (run
-``b0-seeds-1`` in runs/runs.rst). In
-every slice the queue still reaches 29 in each job's start-up, where the stall
-at 29 holds the rows anyway. Rows yielded (4 to 124 cycles) only in slices
-whose queue climbed past 24 again later, in 0 to 4 slices a seed.
+The figures below are from run ``sustain-2``, on the RTL with the dealer's
+column buffers, reads answered 41 cycles after the AR handshake. An earlier
+measurement of B0, before the credit mends of the merge and the dealer,
+found ``workload`` under 7.95 at 5 of 12 seeds (run ``b0-seeds-1``); it no
+longer describes the RTL.
 
-=========================== ============== ============== ==================
-Figure                      Base           B0             Registered yield
-=========================== ============== ============== ==================
-``workload``, seed 1        7.998          7.969          7.938
-``workload``, seeds 1 to 12 7.952 to 8.000 7.926 to 8.000 7.856 to 8.000
-mean of seeds 1 to 12       7.987          7.956          7.919
-seeds under 7.95            0 of 12        5 of 12        10 of 12
-``rows32``, seed 2          3.997          3.997          3.997
-``rows32``, seeds 1 to 12   3.981 to 4.010 3.981 to 4.010 not run
-queue peak                  29             29             29
-=========================== ============== ============== ==================
+=============================== ===================== =====================
+Figure                          Base                  B0
+=============================== ===================== =====================
+``workload``, seeds 1 to 12     8.000 at every seed   8.000 at every seed
+``workload``, seeds 1 to 8, up  8.000                 8.000
+to 58 cycles
+``rows32``, its six key sets    4.000 each            4.000 each
+``rows32`` floor, key sets 1 to none under; worst     none under; worst
+200                             16,371 appends        16,371 appends
+queue peak                      29                    29
+=============================== ===================== =====================
 
 The thresholds of 24 and 16 are the requirement and stay as they are. If the
 ``workload`` figure of record on the B0 RTL reads under 7.95, the miss is
 listed in signoff/pending with its seed and the spread over seeds, and the
-requirement's owner is told. B0 is not changed for it. A ``rows32`` figure
-under the base's 3.997 is recorded in the same way. Because five seeds of
-twelve read under 7.95, a figure of record above it is reported with that
-spread as well.
+requirement's owner is told. B0 is not changed for it.
 
 Cells of the round
 ------------------
@@ -795,8 +788,8 @@ at seeds 21 to 23, with the same counts in ``conflicts``.
 Open points
 -----------
 
-- ``workload`` on the B0 RTL reads 7.969 with seed 1, but under 7.95 with five
-  seeds of twelve. The registered yield would read 7.938.
+- The registered yield's cost in throughput was last measured before the
+  credit mends (7.938 at seed 1, run ``b0-seeds-1``).
 - ``flush_yield`` lengthens F2's hold path, against +7.8 ps of slack.
 - ECO B adds about 100 new cells and 14 flip-flops beside ``u_config``, far
   more than its spare cluster holds.

@@ -193,11 +193,15 @@ stalls.
 
 With ARREADY, AWREADY and WREADY held high and every read answered in order,
 16 B rows are appended at 8.000 rows per cycle on both revisions for a read
-latency of up to 57 ``core_clk`` cycles from the AR handshake to the R beat
-(run ``sustain-1``). Above it, the limit of 16 outstanding reads per slice
-sets the rate (7.877 rows per cycle at 59 cycles). 32 B rows read 3.992 to
-4.002 rows per cycle over the same range in a window of 4,096 cycles, and
-the bench's ``rows32`` run reads 4.000 at 40 cycles.
+latency of up to 58 ``core_clk`` cycles from the AR handshake to the R beat,
+at every seed 1 to 8 (run ``sustain-2``). Above it, the limit of 16
+outstanding reads per slice sets the rate (7.877 rows per cycle at 59 cycles
+and 7.758 at 60). 32 B rows read four rows per cycle at every one of key sets
+1 to 400 on the base revision and 1 to 200 on B0 (jobs of 40,000 rows, reads
+answered 41 cycles after the AR handshake, a window of 4,096 cycles): at least
+16,371 appends against the 16,384 of four rows per cycle and the 16,368 that
+leave two rows per slice for the window's ends (3.9968 to 4.0020 rows per
+cycle, run ``sustain-2``).
 
 Ports of rpu_slice
 ------------------
@@ -279,12 +283,16 @@ so the egress can send its next beat 0 in e+6. Four credits thus carry one
 line every three cycles against the one line every four cycles that a slice
 fills, and a line can wait two cycles for the port without a loss.
 
-A column credit returns eight cycles after the move that used it: the dealer
-moves an R beat to its staging register in cycle m, the two column beats
-reach the slice in m+2 and m+3, ingress takes them in m+3 and m+4 and
-returns their credits in m+4 and m+5, and the dealer can move the next R
-beat in m+8. Four column credits thus carry one R beat every four cycles,
-which is the rate at which a slice takes rows, with no cycle to spare.
+A column credit returns five cycles after the column beat that used it: the
+dealer sends a column beat from the slice's column buffer in cycle s, the
+spine stage delivers it in s+1, ingress takes it in s+2 and returns the
+credit in s+3, the spine stage delivers the credit in s+4, and the dealer
+registers it and sends the next column beat on it in s+5. Four column
+credits thus carry one R beat every 2.5 cycles, against the one every four
+cycles at which a slice takes rows of either size, so a slice that stalled
+makes up its missed beats from its column buffer. The dealer sends the two column
+beats of an R beat in order, lower half first, each when it holds a credit,
+so they need not follow in consecutive cycles.
 
 Slice registers
 ---------------
@@ -532,13 +540,15 @@ AXI responses around a core reset          RREADY and BREADY are low while
 Flush-queue full (WREADY held low)         F2 stalls every row while the
                                            registered queue count is 29 or
                                            more, so no full line is lost.
-A slice without column credit              Its beat waits at the head of the
-                                           skid buffer, and RREADY falls
-                                           when the buffer cannot take
-                                           another beat, for lack of credit
-                                           or because the slice's link is
-                                           busy. The other slices of the
-                                           port wait behind it.
+A slice without column credit              Its beats wait in its column
+                                           buffer in the dealer, which holds
+                                           six R beats, while the port's
+                                           beats for the other slices move
+                                           on. RREADY falls only when the
+                                           skid buffer's head beat belongs
+                                           to a slice whose column buffer is
+                                           full; the other slices of the
+                                           port then wait behind it.
 ========================================== ==================================
 
 Latency

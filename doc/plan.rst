@@ -136,7 +136,8 @@ job control      Row ranges, ``CONTROL`` and ``ROWS`` writes, completion
                  from registered idle terms.
 fetcher          One per port. AR requests round robin over four slices.
 dealer           One per port. Two-entry R skid buffer, registered RREADY,
-                 one 64 B staging register and a credit count per slice.
+                 and for each slice a column buffer of six R beats with its
+                 credit count.
 merge            One per port. Two line buffers per slice, round robin over
                  complete lines, nine select lanes, AW and W.
 spine stages     One register stage on each slice's column and flush links,
@@ -148,22 +149,30 @@ Skid buffer and RREADY
 
 Every R beat is captured in a two-entry skid buffer. The head entry always
 holds the oldest beat, and the second entry moves up into it when the head
-moves on, so the staging registers read the head straight from flip-flops and
+moves on, so the column buffers read the head straight from flip-flops and
 no entry select fans out along the spine. RREADY comes from a register that is
 high only while the buffer holds at most one beat after the current cycle's
-moves, so a beat taken with RREADY high always has room. The head beat moves
-to its slice's staging register when that register is free or frees in this
-cycle and the slice has two credits. Both conditions are registered a cycle
-ahead as one ready flag per slice: a slice's staging register is free in the
-next cycle unless a beat moves in now, and its credits for the next cycle are
-known from the current count and the returned credit. The move thus reads
-one flip-flop per slice through the head's slice number, not the staging
-state and a credit compare that the placer puts beside the slice. Each
-slice's staging multiplexer is selected by a registered copy of its move,
-which can stand beside the staging register near the slice. So RREADY falls whenever
-the head cannot move on, for lack of credit or because the slice's link is
-still busy with the previous beat. No path runs from an AXI input to an AXI
-output in one cycle.
+moves, so a beat taken with RREADY high always has room.
+
+The head beat moves into its slice's column buffer whenever that buffer has
+room, credit or not. Each slice's buffer holds six R beats and stands half
+way along its link. Its room for the next cycle is registered a cycle ahead
+from its fill after the current cycle's move and send, so the move reads one
+flip-flop per slice through the head's slice number. The buffer sends its
+oldest beat as two column beats, lower half first, each in any cycle in which
+a column credit is at hand, counting one that returns in that cycle. Its
+output drives the spine stage straight from the entries, so a credit returns
+five cycles after the column beat that used it, and four credits carry one
+R beat every 2.5 cycles against the one every four cycles that a slice takes.
+
+A slice that stops taking column beats therefore holds up only its own beats
+until its buffer is full. RREADY falls only when the head beat belongs to a
+slice whose buffer is full. After a stall the buffer drains faster than its
+slice's share of the port refills it, so the slice makes up what it missed.
+The buffer's depth of six beats is the least that held every one of 400 key
+sets of 32 B rows at four rows per cycle (run ``sustain-2``): with five,
+key set 277 read 3.9956, and with four, six of the first 200 sets missed.
+No path runs from an AXI input to an AXI output in one cycle.
 
 Clock gates
 ~~~~~~~~~~~
@@ -182,6 +191,7 @@ merge line buffers, per half       32 the flush beat for that half
 merge AW and W registers            2 a line is loaded
 dealer skid entries                 4 an R beat is taken into the entry,
                                       or the second entry moves up
+dealer column buffer entries       48 the head beat moves into the entry
 fetcher request pipeline           10 the stage advances, or the AR output
                                       or its skid entry loads
 command and response FIFO words    16 a write to the entry
@@ -331,7 +341,9 @@ for each slice (37,704) and about 51,000 for the top's own logic (50,718),
 in place of the first estimates of 28,000 and 17,000, which were made
 before the RTL and fell short of every synthesis since. The specification's cell
 settings are twice these sizes (76,000 and 102,000), and synthesis may reach
-1.5 times a setting. Its outline goals are 28,500 um2 for the slice die and
+1.5 times a setting. The dealers' column buffers of six R beats a slice
+(24,576 flip-flops) take the top's synthesis to 83,724 cells (run
+``top-route-11``), inside that bound. Its outline goals are 28,500 um2 for the slice die and
 443,500 um2 for the top die, which the outlines below meet.
 
 ====================================== ==========
@@ -387,12 +399,12 @@ route overflow of the top judges it.
 The AXI pins of both ports sit on the west edge, ``m0_axi`` north of the
 spine's centre line and ``m1_axi`` south of it. Each merge's AW and W
 registers are fenced in a 14 um band beside their pins, because their output
-budget leaves them less time than the path from the lanes. Each slice's share
-of its dealer's staging registers and of its merge's line buffers is fenced
-half way along its link, the staging registers near the spine's centre line
-and the line buffers near its edge, the north row's in the north half. The
-staging fence also holds the staging multiplexers and the register of
-returned credits, and the line buffer fence holds the slice's lanes, its
+budget leaves them less time than the path from the lanes. Each slice's
+column buffer in its dealer and its share of its merge's line buffers are
+fenced half way along its link, the column buffer near the spine's centre
+line and the line buffers near its edge, the north row's in the north half.
+The column buffer's fence holds its entries, their clock gates, its pointers
+and its credit count, and the line buffer fence holds the slice's lanes, its
 address adder and its count of credits to return.
 Left to the placer, a register between two far points can sit anywhere on the
 line between them, and one slice's 256 staging bits spread over 500 um.

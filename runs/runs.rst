@@ -940,3 +940,33 @@ FF. A dash means the stage did not produce the figure.
      - 0 after pass 6 (27,926 after pass 0)
      - -
      - 50,785 synthesized; 1,246 padding and 1,710 hold buffers in the tree
+   * - sustain-2
+     - rpu_top
+     - sustained throughput with the dealer's column buffers (make bench-sweep-32b, bench-sweep-16b and their B0 forms), and the previous dealer and other buffer depths on copies of the RTL (runs/sustain-2.rst)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 32 B at 41 cycles: key sets 1 to 400 none under 16,368 appends, worst 16,371 (3.9968), B0 the same over 1 to 200; 35 of 200 under it before; 16 B 8.000 up to 58 cycles on both revisions, 7.877 at 59
+   * - top-quick-dealer
+     - rpu_top
+     - make bench, make bench-b0 and sign-off's lock, design, bench, coverage and mutants on the RTL with the column buffers; make bench-dealer-case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every run passes on base and B0; rows32 4.000 at its six key sets (3.9844 at key set 13 on the previous dealer); the two-beat case fails at 3.9922
+   * - slice-signoff-13
+     - rpu_slice
+     - sign-off of slice-route-5's repair result with the top's RTL of the column buffers in its bench
+     - +19.9
+     - -
+     - +6.9
+     - -
+     - -
+     - -
+     - SIGNOFF FAIL: 27 passed; gatesim open (the dealer's new credit assertion judged before reset in every gate-level run), record failed (the rows32 figures are new)

@@ -43,8 +43,8 @@ those views are typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 16 B rows, uniform keys | at least 7.95 rows per cycle | 8.000 sustained (65,536 rows, reads answered 40 cycles after AR, a 4,096-cycle window in the steady state); 8.000 at every seed 1 to 8 for read latencies up to 57 cycles, 7.877 at 59 | bench `workload` in `top-quick-credit`, `sustain-1` |
-| Throughput, 32 B rows | 4 rows per cycle | 4.000 sustained at seed 2 (the bench's floor is 4 less two rows per slice over the window); 3.9924 to 4.0017 over seeds 1 to 8, 5 of 32 seeds under 3.9961 at 41 cycles, from busy-line stalls inside the slice | bench `rows32` in `top-quick-credit`, `sustain-1` |
+| Throughput, 16 B rows, uniform keys | at least 7.95 rows per cycle | 8.000 sustained (65,536 rows, reads answered 41 cycles after the AR handshake, a 4,096-cycle window in the steady state); 8.000 at every seed 1 to 8 for read latencies up to 58 cycles, 7.877 at 59 and 7.758 at 60 | bench `workload` in `top-quick-dealer`, `sustain-2` |
+| Throughput, 32 B rows | 4 rows per cycle | 4.000 at each of the `rows32` run's six key sets (40,000 rows, reads answered 41 cycles after the AR handshake, at least 16,368 appends in a 4,096-cycle window); over key sets 1 to 400 none under that floor, worst key set 181 with 16,371 appends (3.9968), best 16,392 (4.0020); before the column buffers 35 of key sets 1 to 200 were under it | bench `rows32` in `top-quick-dealer`, `sustain-2` |
 | Flush queue peak, workload | below 32 | 29 | bench `workload` in `top-quick-credit` |
 | Bench on the RTL and the netlists | every run passes | 12 of 12 and the slice reset bench on the mended RTL of both revisions; every run on the slice's synthesized and routed netlists; the top's netlists not yet on the mended RTL | `top-quick-credit`, `slice-signoff-12` (gatesim) |
 | Coverage, lines and branches | 90% at each level | top 100% and 99.58%, slice 100% and 100% (at 128) | `top-quick-idle`, `slice-signoff-8` |
@@ -72,7 +72,7 @@ those views are typical only.
 | Flat timing across the levels | clean, setup at SS, hold at SS and FF | not run on the mended top; hold at SS is now judged and has no figure yet; on `top-route-6`: func SS -28.0 ps (25 endpoints), func FF hold -43.6 ps (5,857), shift SS +5,981.3 ps, shift FF hold -92.3 ps (5,918) | `make check-flat-timing` on `top-route-6` |
 | Scan enable arrival | the tester's 2.5 ns, the arrival and SE setup within one 10 ns shift cycle | passes on `top-route-9`: the latest SE pin at 1,067.6 ps, 3,631.3 ps of the 10,000 ps needed, spread 499.2 ps (10,616.6 ps on `top-route-6`); not yet run on a repaired top | `make check-scan-enable` on `top-route-9` |
 | Flush bound | 8 cycles from a line's last append, with nothing else pending | 5 cycles on every slice, at both lines, 16 B and 32 B rows; an assertion checks it in every RTL run | bench `cursors` |
-| B0 throughput, 16 B rows | at least 7.95 rows per cycle | 8.000 sustained at seed 1 on the B0 RTL, 8.000 at seeds 1 to 8 (7.892 to 7.933 before the credit mends) | `make bench-b0` in `top-quick-credit`, `sustain-1` |
+| B0 throughput, 16 B rows | at least 7.95 rows per cycle | 8.000 sustained at seed 1 on the B0 RTL, 8.000 at seeds 1 to 8 up to 58 cycles of read latency; 32 B rows hold their floor at every one of key sets 1 to 200, worst 16,371 appends | `make bench-b0` in `top-quick-dealer`, `sustain-2` |
 | B0 slice round | at most 1% of the instances moved, no clock cell changed, equal to the B0 RTL | 0 of 42,405 moved, 583 cells added and 177 removed, clock tree unchanged, sign-off's equiv and frozen pass on the edited database; its route has not finished, and setup reads -280.0 ps on the yield path before it | `slice-b0-1` |
 
 ## RTL freeze
@@ -137,6 +137,18 @@ last at the top, and each with a bench run that failed before it:
   (the slice reset bench). Synthesis ignores it, and the rebuilt slice
   repeats `slice-route-4` exactly (`slice-route-5`).
 
+A sixth change gives each slice a column buffer of six R beats in its
+port's dealer, in place of one staging register behind a skid buffer that
+the port's four slices shared, and sends each column beat on a credit of its
+own straight from the buffer, so that a column credit is away five cycles,
+not eight. A slice that stalled on a busy line held the head of the skid
+buffer and so RREADY for its port's other slices, and with the credit loop
+exactly at a slice's rate no lost cycle was ever made up: 32 B rows read
+3.984 to 3.988 rows per cycle at the `rows32` run's six key sets, 35 of 200
+key sets under its floor (`sustain-2`). Now every one of 400 key sets holds
+its floor. The buffers take the top's synthesis from 50,785 to 83,724 cells
+(`top-route-11`).
+
 The B0 patches apply to the mended RTL unchanged, and the B0 bench passes.
 The slice's B0 round and the top's repair and B0 rounds still apply to the
 rebuilt layouts, so no ECO script was retired.
@@ -177,6 +189,8 @@ Verilog for the four-state reset simulation, KLayout for the GDS, and rumur
 |---|---|
 | `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants at both levels, the slice through global placement, `signoff --early` at both levels and the floorplan check |
 | `make bench` | every testbench run on the RTL |
+| `make bench-sweep-32b`, `make bench-sweep-16b` | the sustained throughput over key sets (32 B rows, `SWEEP_KEYSETS`) or seeds and read latencies (16 B rows); `make bench-b0-sweep-32b` and `make bench-b0-sweep-16b` on the B0 sources (not in CI) |
+| `make bench-dealer-case` | the `rows32` run on a column buffer of two beats, which must fail (not in CI) |
 | `make model` | the protocol models (not in CI) |
 | `make slice-place` | the slice through detailed placement, in build/rpu_slice |
 | `make slice-abstract` | the slice's LEF and Liberty views, one corner per session |
