@@ -2627,6 +2627,46 @@ module rpu_tb;
       both = running > 0 && stopped > 0;
     endtask
 
+    // A JOB_DONE that waits alone for a full response path is older than a STATUS that comes after it, and
+    // leaves first. With rsp_ready low, count STATUS packets go in while the job runs; count is swept, because
+    // only a path that is full with the decoder idle leaves the JOB_DONE waiting alone. A STATUS follows once
+    // the job has ended, and rsp_ready rises 40 cycles later. Returns 1 if that STATUS read the job done.
+    task automatic held_pass(job_t job, int count, output bit late_done);
+      rpu_packet done;
+      int from;
+      int done_at;
+      int late_at = -1;
+      job.tag = next_tag;
+      next_tag++;
+      pass_cursors();
+      from = reply_order.size();
+      keep_order = 1;
+      u_rsp.ready_percent = 0;
+      start_job(job);
+      done = done_expect;
+      repeat (count)
+        void'(status_now(1, 8'h00, 0));
+      after_last_write(60);
+      void'(status_now(0, 8'h00, 0));
+      core_cycles(40);
+      u_rsp.ready_percent = 100;
+      finish_job(0, 0, 0, done);
+      settle("STATUS behind a held JOB_DONE");
+      keep_order = 0;
+
+      done_at = done_position(from, job.tag);
+      if (done_at < 0)
+        fail($sformatf("order: no JOB_DONE of tag %02x among the replies", job.tag));
+      // The decoder answers in command order, so the late STATUS gives the last STATUS reply
+      for (int i = from; i < reply_order.size(); i++)
+        if (reply_order[i].seen[0][63:56] == OP_STATUS_REPLY)
+          late_at = i;
+      late_done = late_at >= 0 && !reply_order[late_at].seen[1][0];
+      if (late_done && late_at < done_at)
+        fail($sformatf("order: a STATUS sent after the job ended left before the JOB_DONE of tag %02x, %s (%0d %s)",
+                       job.tag, "which waited for the full response path", count, "STATUS ahead"));
+    endtask
+
     // A second JOB over the end of a job: refused with ERROR 2 before the JOB_DONE, or taken after it and run.
     // ARREADY stays low until a STATUS shows which, so that the model can start the second job first.
     task automatic second_job_pass(job_t job, int offset, output bit taken);
@@ -2736,6 +2776,14 @@ module rpu_tb;
           refused_count++;
       end
       note($sformatf("second JOB refused %0d times and run %0d times", refused_count, taken_count));
+
+      note("STATUS after a JOB_DONE held by a full response path, with 0 to 7 STATUS ahead of it");
+      for (int count = 0; count < 8; count++) begin
+        bit late_done;
+        held_pass(job, count, late_done);
+        if (!late_done)
+          fail($sformatf("order: the STATUS after the job's end read it running (%0d STATUS ahead)", count));
+      end
       if (straddled == 0 || taken_count == 0 || refused_count == 0)
         fail($sformatf("order: the sweep missed the job's end (%0d bursts across it, %0d JOBs refused, %0d run)",
                        straddled, refused_count, taken_count));
