@@ -1,7 +1,12 @@
 name,figure,value
 rpu_slice,bench_queue_peak,29
 rpu_slice,bench_rows_per_cycle,8
-rpu_slice,bench_rows_per_cycle_32b,4
+rpu_slice,bench_rows_per_cycle_32b_keyset_110,4
+rpu_slice,bench_rows_per_cycle_32b_keyset_129,4
+rpu_slice,bench_rows_per_cycle_32b_keyset_13,4
+rpu_slice,bench_rows_per_cycle_32b_keyset_150,4
+rpu_slice,bench_rows_per_cycle_32b_keyset_17,4
+rpu_slice,bench_rows_per_cycle_32b_keyset_60,4
 rpu_slice,cell_area_um2,6653.69
 rpu_slice,core_area_um2,27613.5
 rpu_slice,die_area_um2,28355.4
@@ -9,7 +14,7 @@ rpu_slice,excepted_endpoints,0
 rpu_slice,exceptions,2
 rpu_slice,hold_slack_ns,0.006902
 rpu_slice,period_ns,0.9375
-rpu_slice,power_mw,27.8681
+rpu_slice,power_mw,27.8455
 rpu_slice,setup_slack_ns,0.019946
 rpu_slice,synth_cells,37699
 rpu_slice,timed_endpoints,37894

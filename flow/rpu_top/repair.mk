@@ -26,9 +26,8 @@ export TOP_REPAIR_SLEW_MARGIN = 10
 export TOP_REPAIR_DISPLACEMENT = 200 40
 # The detailed route of the changed nets. Its first pass walks the whole
 # top, as the route stage's does (12,655 violations half way on 8 threads on
-# top-repair-3), so it takes the route stage's 14 threads and stops after
-# pass 6 as that stage does: its passes on guide tiles need more memory than
-# the machine has, and the 93 rectangle-only spots on the wide clock nets,
-# which the route stage left, are not the round's to mend.
-export TOP_REPAIR_DRT_THREADS = 14
+# top-repair-3), so it takes the route stage's thread count (10, for the
+# memory of the column buffers' cells) and stops after pass 6 as that stage
+# does: its passes on guide tiles need more memory than the machine has.
+export TOP_REPAIR_DRT_THREADS = 10
 export TOP_REPAIR_DRT_END_ITERATION = 6

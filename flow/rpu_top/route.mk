@@ -36,10 +36,13 @@ export CAP_MARGIN = 10
 # on guide tiles, grew from 27 to 46.5 GB and was killed for lack of memory,
 # so the stage stops after pass 6, and the repair stage's detailed route,
 # on fewer threads, takes the rest along with its own changes. The passes
-# run on TOP_DRT_THREADS threads, set by the stage's own hook.
+# run on TOP_DRT_THREADS threads, set by the stage's own hook. On
+# top-route-10 the passes held 26 to 28 GB whatever their pass, with peaks
+# of 32.4 GB on 14 threads; the dealers' column buffers add about half the
+# cells, so the passes run on 10 threads to keep the peaks lower.
 export DETAILED_ROUTE_END_ITERATION = 6
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
-export TOP_DRT_THREADS = 14
+export TOP_DRT_THREADS = 10
 # Each round of antenna repair runs the detailed route again from its first
 # pass, two hours or more here, so the repair waits for a converged route.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
