@@ -970,3 +970,33 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - SIGNOFF FAIL: 27 passed; gatesim open (the dealer's new credit assertion judged before reset in every gate-level run), record failed (the rows32 figures are new)
+   * - slice-signoff-14
+     - rpu_slice
+     - sign-off of slice-route-5's repair result, with the dealer's assertions waiting for a reset, --record
+     - +19.9
+     - -
+     - +6.9
+     - -
+     - -
+     - -
+     - SIGNOFF FAIL: 27 passed; gatesim passes all 25 runs but fails on its pending row, which nothing fails under any more
+   * - slice-signoff-15
+     - rpu_slice
+     - as slice-signoff-14, with the order run's held JOB_DONE passes in the bench
+     - +19.9
+     - -
+     - +6.9
+     - -
+     - -
+     - -
+     - SIGNOFF FAIL: 27 passed; gatesim as on slice-signoff-14 (the run read the pending row before it was removed); mutants 30 of 30 and 16 of 20, coverage 100% and 100%
+   * - slice-signoff-16
+     - rpu_slice
+     - as slice-signoff-15, with the pending row of gatesim removed, --record
+     - +19.9
+     - -
+     - +6.9
+     - -
+     - -
+     - -
+     - SIGNOFF PASS: 28 passed
