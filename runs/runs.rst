@@ -1000,3 +1000,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - SIGNOFF PASS: 28 passed
+   * - top-route-11
+     - rpu_top
+     - synthesis to global route with the dealers' column buffers and slice-route-5's views; column buffer fences 20 um tall at 62%
+     - -24.8 after the tree's repair (-232.3 before it)
+     - -43.1 after the tree's repair
+     - -1.26 after the tree
+     - 1,495 in 560 tiles (x = 200 to 300 um); the stage stopped on GRT-0116
+     - -
+     - -
+     - 83,724 synthesized (48,360 flip-flops), 136,312 instances placed; 4,419 padding and 1,639 hold buffers in the tree
