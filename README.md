@@ -155,8 +155,8 @@ rebuilt layouts, so no ECO script was retired.
 
 ## Status
 
-The slice's SIGNOFF PASS is `slice-signoff-16`, on the RTL of main. The top and the B0
-revision are not signed off, and release 1.0 is not declared.
+The slice's SIGNOFF PASS is `slice-signoff-16`, on the RTL of main. The top
+and the B0 revision are not signed off, and release 1.0 is not declared.
 
 - `rpu_slice` is the layout of `slice-route-5`; the slice's RTL has not
   changed since. Its sign-off runs the top's RTL in its bench, and
@@ -167,15 +167,15 @@ revision are not signed off, and release 1.0 is not declared.
   built (setup -24.8 ps, hold -1.26 ps after the tree's repair, 54.3 ps of
   both-level skew estimated), but its global route ended with 1,495 of
   overflow in 560 tiles where the column buffers' fences and the line
-  buffers' meet, half way along the spine's west half, so the detailed
+  buffers' end together in the spine's west half, so the detailed
   route, the flat checks, the repair stage and sign-off did not run. The
   placed top is in runs/rpu_top_route11_placed.png.
 - The B0 revision's bench passes on the RTL with the column buffers. The
   slice's ECO round is edited and proven (`slice-b0-1`) but not routed, and
   the top's round, B0's sign-off and its hand-off have not run.
-- The ECO scripts and patches all still apply to the layouts: the slice's
-  layout is unchanged, and the top's repair and B0 rounds read whatever
-  routed top the flow gives them.
+- No ECO script or patch is retired: the slice's layout is unchanged, and
+  the top's repair and B0 rounds act on the routed top that the flow gives
+  them; neither has run on `top-route-11`.
 
 Every open item is a row in signoff/pending, with its figure and run.
 
@@ -189,7 +189,8 @@ Every open item is a row in signoff/pending, with its figure and run.
   entry then loads the same head beat half a cycle earlier and is equal
   cycle for cycle in a simulation without delays.
 - The column buffers' depth of six R beats was chosen by measurement over
-  key sets 1 to 400 on one memory (in-order reads, 41 cycles); no proof
+  key sets 1 to 400 on one memory (in-order reads, 42 cycles after the AR
+  handshake for the comparison of depths, 41 for the RTL's); no proof
   bounds the depth that every key set needs, and at five beats key set 277
   missed by two rows.
 - The depth comparison ran on copies of the dealer outside the repository;
