@@ -196,12 +196,32 @@ With ARREADY, AWREADY and WREADY held high and every read answered in order,
 latency of up to 58 ``core_clk`` cycles from the AR handshake to the R beat,
 at every seed 1 to 8 (run ``sustain-2``). Above it, the limit of 16
 outstanding reads per slice sets the rate (7.877 rows per cycle at 59 cycles
-and 7.758 at 60). 32 B rows read four rows per cycle at every one of key sets
-1 to 400 on the base revision and 1 to 200 on B0 (jobs of 40,000 rows, reads
-answered 41 cycles after the AR handshake, a window of 4,096 cycles): at least
-16,371 appends against the 16,384 of four rows per cycle and the 16,368 that
-leave two rows per slice for the window's ends (3.9968 to 4.0020 rows per
-cycle, run ``sustain-2``).
+and 7.758 at 60). 32 B rows are measured in three windows of the ``rows32``
+run, on jobs of 32 B rows with uniform random keys and reads answered 41
+cycles after the AR handshake:
+
+====== ============ =================== ========== ============================
+Window Job rows     Job cycles          Floor      Appends (run ``sustain-3``)
+====== ============ =================== ========== ============================
+a      40,000       1,500 to 5,595      16,368     base key sets 1 to 400: at
+                                                   least 16,383 (3.9998); B0
+                                                   key sets 1 to 300: 16,384
+b      200,000      40,000 to 44,095    16,368     key sets 1 to 100: 16,384 on
+                                                   both revisions
+c      300,000      4,000 to 69,535     262,128    key sets 1 to 64: base
+                                                   262,112 (3.9995) at key set
+                                                   44 and at least 262,143 at
+                                                   the others, mean 4.0000;
+                                                   B0 at least 262,143
+====== ============ =================== ========== ============================
+
+Each floor is four rows per cycle less two rows per slice for the window's
+ends. With reads answered 58 cycles after the AR handshake, window a holds at
+least 16,381 appends at base key sets 1 to 200. In window c of key set 44 one
+slice's flush queue stays at its threshold of 29 while its port's W channel
+runs full, so that slice takes rows only at its share of the port, and its
+column buffer fills and holds RREADY low for 32 rows. That key set is under
+the floor, and signoff/pending lists it.
 
 Ports of rpu_slice
 ------------------
@@ -540,6 +560,12 @@ AXI responses around a core reset          RREADY and BREADY are low while
 Flush-queue full (WREADY held low)         F2 stalls every row while the
                                            registered queue count is 29 or
                                            more, so no full line is lost.
+A row on a busy line                       The flush queue moves that line
+                                           to its head in the cycle after
+                                           the row stalls, unless the
+                                           flush arbiter pops the head in
+                                           that cycle. The lines ahead of
+                                           it move back by one entry.
 A slice without column credit              Its beats wait in its column
                                            buffer in the dealer, which holds
                                            six R beats, while the port's

@@ -47,7 +47,9 @@ F2           fill state     Bypasses, adds 1 or 2 segments, detects a full
                             line, writes the table, pushes (p, line) on full,
                             or stalls.
 W            row steering   Bank write registers beside each macro.
-Q            flush arbiter  Head of the 32-entry pending-flush queue.
+Q            flush arbiter  Head of the 32-entry pending-flush queue, to
+                            which the line that a stalled row waits for is
+                            moved.
 R1, R2       flush read     Reads each segment whose bank the append leaves
                             free, into a 64 B line register. Reads the cursor,
                             writes the cursor + 1.
@@ -81,6 +83,24 @@ of its active line is set, or while the registered queue count is 29 or more.
 A stalled row is evaluated again in every cycle with the corrected copy. The
 queue threshold leaves room for the row in F2 and the push of the cycle
 before, so the 32-entry queue never overflows.
+
+A row that stalls on a busy line waits until the flush of that line has
+issued its reads. In queue order it would wait about four cycles for each
+line queued ahead, because the slice's share of its port's W channel is one
+line every four cycles, and through a long job the queue wanders between
+empty and its threshold. Waits of 50 to 100 cycles then occur, longer than
+the dealer's column buffer and the slice's ingress cover, and every R cycle
+that the port loses meanwhile is lost for good. F2 therefore registers the
+partition and line that its stalled row waits for, and in the next cycle the
+queue moves that line to its head and each line ahead of it back by one
+entry, unless the arbiter pops the head in that cycle. A line is queued at
+most once, because its busy bit keeps every row out of it until its flush
+starts. The waited-for line is the older of its partition's two lines,
+since the partition changed lines only when the other one filled and was
+pushed, so each partition's lines still leave in the order in which they
+filled. An assertion checks both facts in every RTL run. The row then waits
+only for the lines that the arbiter has already started and for room in the
+egress.
 
 The fill offset update for back-to-back rows to one partition completes in
 one cycle: lookup in F1, then bypass, add and full detect in F2.
@@ -168,10 +188,17 @@ R beat every 2.5 cycles against the one every four cycles that a slice takes.
 A slice that stops taking column beats therefore holds up only its own beats
 until its buffer is full. RREADY falls only when the head beat belongs to a
 slice whose buffer is full. After a stall the buffer drains faster than its
-slice's share of the port refills it, so the slice makes up what it missed.
-The buffer's depth of six beats is the least that held every one of 400 key
-sets of 32 B rows at four rows per cycle (run ``sustain-2``): with five,
-key set 277 read 3.9956, and with four, six of the first 200 sets missed.
+slice's share of the port refills it, so the slice makes up a stall that its
+buffer and its ingress cover. Since the flush queue moves a waited-for line to
+its head, a wait on a busy line lasts only until the flush arbiter can start
+that line. A buffer of two beats then held windows a and b of the
+``rows32`` run at every key set that it ran, but lost 59 appends in the long
+window c of key set 44, where six beats lose 32 (run ``sustain-3``). The depth of six beats was chosen earlier, when a row could
+wait behind the whole queue, from 400 key sets of 32 B rows (run
+``sustain-2``), and no proof bounds the depth that every job needs. A slice
+whose flush queue stays at its threshold takes rows only as fast as its lines
+leave, which is its share of the port, so a further stall in that time fills
+its buffer.
 No path runs from an AXI input to an AXI output in one cycle.
 
 Clock gates

@@ -23,7 +23,7 @@ SLICE_RESET_RUN := +seed=15
 BENCH_WIDE_DIR = $(BENCH_DIR)/wide
 BENCH_WIDE_RUN := $(SLICE_RESET_RUN) +slice_partitions=256
 
-.PHONY: bench bench-flushbound-case bench-slicereset-case bench-dealer-case
+.PHONY: bench bench-flushbound-case bench-slicereset-case bench-dealer-case bench-hurry-case
 
 $(BENCH_DIR)/obj/Vrpu_tb: $(BENCH_RTL) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
@@ -142,6 +142,17 @@ DEALER_CASE_MESSAGE := BENCH FAIL at .*: throughput: .* under the floor
 bench-dealer-case: $(BENCH_RTL) $(BENCH_SOURCES) $(DEALER_CASE_PATCH)
 	$(call bench_case,bench-dealer-case,$(DEALER_CASE_DIR),$(DEALER_CASE_PATCH),$(DEALER_CASE_RUN),a column buffer of two beats,$(DEALER_CASE_MESSAGE),the 32 B throughput floor,rpu_tb)
 
+# A flush queue that never moves a waited-for line to its head lets a row
+# wait behind every queued line, so the rows32 run must stop under its floor
+# in window b
+HURRY_CASE_DIR := build/hurry/case
+HURRY_CASE_PATCH := tests/cases/queue_no_hurry.patch
+HURRY_CASE_RUN := +test=rows32 +seed=2
+HURRY_CASE_MESSAGE := BENCH FAIL at .*: throughput: .* under the floor
+
+bench-hurry-case: $(BENCH_RTL) $(BENCH_SOURCES) $(HURRY_CASE_PATCH)
+	$(call bench_case,bench-hurry-case,$(HURRY_CASE_DIR),$(HURRY_CASE_PATCH),$(HURRY_CASE_RUN),a flush queue in plain order,$(HURRY_CASE_MESSAGE),the 32 B throughput floor,rpu_tb)
+
 # Throughput sweeps over key sets and read latencies, outside make bench.
 # Latencies are the memory's setting, and its R beat follows the AR handshake
 # by the setting plus one cycle.
@@ -152,27 +163,28 @@ SWEEP_DIR = $(BENCH_DIR)/sweep
 SWEEP_JOBS ?= 8
 SWEEP_KEYSETS ?= $(shell seq 1 200)
 SWEEP_32B_LATENCY ?= 40
+SWEEP_32B_WINDOW ?= a
 SWEEP_16B_SEEDS ?= 1 2 3 4 5 6 7 8
 SWEEP_16B_LATENCIES ?= 40 45 50 55 56 57
 
 .PHONY: bench-sweep-32b bench-sweep-16b
 
-# 32 B rows: one rows32 job per key set
+# 32 B rows: one rows32 job per key set in window a, b or c of the run
 bench-sweep-32b: $(BENCH_DIR)/obj/Vrpu_tb
 	@rm -rf $(SWEEP_DIR)/32b && mkdir -p $(SWEEP_DIR)/32b
 	@for k in $(SWEEP_KEYSETS); do echo $$k; done | xargs -P $(SWEEP_JOBS) -I{} sh -c \
-		'$(BENCH_DIR)/obj/Vrpu_tb +test=rows32 +seed=2 +keyset_first={} +keyset_count=1 +read_latency=$(SWEEP_32B_LATENCY) +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $(SWEEP_DIR)/32b/keyset_{}.log 2>&1' || true
+		'$(BENCH_DIR)/obj/Vrpu_tb +test=rows32 +seed=2 +window=$(SWEEP_32B_WINDOW) +keyset_first={} +keyset_count=1 +read_latency=$(SWEEP_32B_LATENCY) +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $(SWEEP_DIR)/32b/keyset_{}.log 2>&1' || true
 	@under=0; missing=0; \
 	for k in $(SWEEP_KEYSETS); do \
 		log=$(SWEEP_DIR)/32b/keyset_$$k.log; \
-		figure=$$(sed -n 's/^FIGURE rows_per_cycle_32b_keyset_[0-9]* //p' $$log); \
+		figure=$$(sed -n 's/^FIGURE rows_per_cycle_32b\(_window_[bc]\)*_keyset_[0-9]* //p' $$log); \
 		appends=$$(sed -n 's/.*rows32: \([0-9]*\) appends in job cycles.*/\1/p' $$log); \
 		if [ -z "$$figure" ] || [ -z "$$appends" ]; then echo "keyset $$k: no figure"; missing=$$((missing + 1)); continue; fi; \
 		if grep -q 'BENCH FAIL\|%Error' $$log; then under=$$((under + 1)); echo "keyset $$k: $$figure ($$appends appends), $$(grep -m1 'BENCH FAIL\|%Error' $$log)"; fi; \
 		echo "$$appends $$k $$figure" >> $(SWEEP_DIR)/32b/summary.txt; \
 	done; \
 	[ -s $(SWEEP_DIR)/32b/summary.txt ] && sort -n $(SWEEP_DIR)/32b/summary.txt | awk 'NR == 1 {print "worst: key set " $$2 ", " $$3 " rows per cycle (" $$1 " appends)"} END {print "best: key set " $$2 ", " $$3 " rows per cycle (" $$1 " appends)"}'; \
-	echo "32 B, read latency setting $(SWEEP_32B_LATENCY): $$(echo $(SWEEP_KEYSETS) | wc -w) key sets, $$under under the floor, $$missing without a figure"; \
+	echo "32 B, window $(SWEEP_32B_WINDOW), read latency setting $(SWEEP_32B_LATENCY): $$(echo $(SWEEP_KEYSETS) | wc -w) key sets, $$under under the floor, $$missing without a figure"; \
 	[ $$under -eq 0 ] && [ $$missing -eq 0 ]
 
 # 16 B rows: the workload run at each seed and read latency

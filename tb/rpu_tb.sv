@@ -1014,16 +1014,21 @@ module rpu_tb;
 
     // A slice that sustains half a row of 32 B per cycle can lose at most one row to the window's phase at each
     // edge of the window, so the floor is 4 rows per cycle less two rows per slice over the window's length.
-    // Each key set is a job of 40,000 rows of 32 B with uniform random keys, SHIFT 0 and no hash, whose keys
-    // and columns follow from the key set's number alone, on a memory that answers each read 41 cycles after
-    // its AR handshake (a read latency setting of 40). The listed key sets are the six lowest of key sets 1 to
-    // 200 when one slice's stall stopped the port's R channel for its other slices. +keyset_first=N
-    // +keyset_count=M runs key sets N to N+M-1 in place of the list, and +read_latency=N sets the memory's read
-    // latency, whose R beat follows the AR handshake by N + 1 cycles.
+    // Each key set is a job of 32 B rows with uniform random keys, SHIFT 0 and no hash, whose keys and columns
+    // follow from the key set's number alone, on a memory that answers each read 41 cycles after its AR
+    // handshake (a read latency setting of 40). Window a is job cycles 1,500 to 5,595 of a job of 40,000 rows,
+    // window b is job cycles 40,000 to 44,095 of a job of 200,000 rows, and window c is job cycles 4,000 to
+    // 69,535 of a job of 300,000 rows. The key sets of window a are the six lowest of key sets 1 to 200 when
+    // one slice's stall stopped the port's R channel for its other slices. Those of window b are the two lowest
+    // of key sets 1 to 48, on both revisions, when a row waited for its line behind the whole flush queue.
+    // +window=a, b or c with +keyset_first=N +keyset_count=M runs key sets N to N+M-1 in that window in place
+    // of the lists, and +read_latency=N sets the memory's read latency, whose R beat follows the AR handshake
+    // by N + 1 cycles.
     task automatic test_rows32();
-      int keysets [$] = '{13, 17, 60, 110, 129, 150};
-      bit [31:0] window_start = 32'd1500;
-      bit [31:0] window_end = 32'd5595;
+      int keysets_a [$] = '{13, 17, 60, 110, 129, 150};
+      int keysets_b [$] = '{26, 39};
+      int keysets_c [$] = '{};
+      string window;
       int first_keyset;
       int keyset_count;
       int latency;
@@ -1032,19 +1037,38 @@ module rpu_tb;
       if ($value$plusargs("keyset_first=%d", first_keyset)) begin
         if (!$value$plusargs("keyset_count=%d", keyset_count))
           keyset_count = 1;
-        keysets.delete();
-        for (int k = 0; k < keyset_count; k++)
-          keysets.push_back(first_keyset + k);
+        if (!$value$plusargs("window=%s", window))
+          window = "a";
+        if (window != "a" && window != "b" && window != "c")
+          fail($sformatf("rows32: no window %s", window));
+        keysets_a.delete();
+        keysets_b.delete();
+        for (int k = 0; k < keyset_count; k++) begin
+          if (window == "c")
+            keysets_c.push_back(first_keyset + k);
+          else if (window == "b")
+            keysets_b.push_back(first_keyset + k);
+          else
+            keysets_a.push_back(first_keyset + k);
+        end
       end
-      foreach (keysets[k]) begin
-        job_t job;
-        void'($urandom(keysets[k]));
-        job = new_job(40000, 1, 0, 0);
-        fill_uniform();
-        note($sformatf("rows32: key set %0d", keysets[k]));
-        sustained(job, window_start, window_end, $sformatf("rows_per_cycle_32b_keyset_%0d", keysets[k]),
-                  4.0 - real'(2 * SLICES) / real'(window_end - window_start + 1), latency);
-      end
+      foreach (keysets_a[k])
+        rows32_keyset(keysets_a[k], "", 40000, 32'd1500, 32'd5595, latency);
+      foreach (keysets_b[k])
+        rows32_keyset(keysets_b[k], "_window_b", 200000, 32'd40000, 32'd44095, latency);
+      foreach (keysets_c[k])
+        rows32_keyset(keysets_c[k], "_window_c", 300000, 32'd4000, 32'd69535, latency);
+    endtask
+
+    task automatic rows32_keyset(int keyset, string window, int rows, bit [31:0] window_start,
+                                 bit [31:0] window_end, int latency);
+      job_t job;
+      void'($urandom(keyset));
+      job = new_job(rows, 1, 0, 0);
+      fill_uniform();
+      note($sformatf("rows32: key set %0d, %0d rows, window %0d to %0d", keyset, rows, window_start, window_end));
+      sustained(job, window_start, window_end, $sformatf("rows_per_cycle_32b%s_keyset_%0d", window, keyset),
+                4.0 - real'(2 * SLICES) / real'(window_end - window_start + 1), latency);
     endtask
 
     task automatic test_sorted();

@@ -34,6 +34,9 @@ module rpu_fill_state #(
   input  logic [RADIX_BITS-1:0] fill_partition,
   output logic                  fill_answer,
   output logic [4:0]            fill_value,
+  output logic                  hurry,
+  output logic [RADIX_BITS-1:0] hurry_partition,
+  output logic                  hurry_line,
   output logic                  active
 );
 
@@ -235,6 +238,22 @@ module rpu_fill_state #(
           table_busy1[entry] <= 1'b0;
       end
     end
+  end
+
+  // Ask the flush queue to move the line that a stalled row waits for to
+  // its head. Behind the other queued lines the wait grows with the queue,
+  // and the column buffers at the top cover only about 24 cycles of it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hurry <= 1'b0;
+    end else begin
+      hurry <= f2_valid & ~f2_drain & (current_active ? current_busy[1] : current_busy[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hurry_partition <= f2_partition;
+    hurry_line <= current_active;
   end
 
   // FILL slot and append event

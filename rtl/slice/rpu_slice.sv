@@ -93,6 +93,9 @@ module rpu_slice #(
   logic [RADIX_BITS-1:0] push_partition;
   logic                  push_line;
   logic [1:0]            push_count;
+  logic                  hurry;
+  logic [RADIX_BITS-1:0] hurry_partition;
+  logic                  hurry_line;
 
   // Flush
   logic                  queue_valid;
@@ -279,6 +282,9 @@ module rpu_slice #(
     .fill_partition   (fill_partition),
     .fill_answer      (fill_answer),
     .fill_value       (fill_value),
+    .hurry            (hurry),
+    .hurry_partition  (hurry_partition),
+    .hurry_line       (hurry_line),
     .active           (fill_active)
   );
 
@@ -291,6 +297,8 @@ module rpu_slice #(
     .push        (push_valid),
     .push_entry  ({push_partition, push_line, push_count}),
     .pop         (pop),
+    .hurry       (hurry),
+    .hurry_line  ({hurry_partition, hurry_line}),
     .head_valid  (queue_valid),
     .head_entry  (queue_entry),
     .nearly_full (queue_full),

@@ -43,8 +43,8 @@ those views are typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 16 B rows, uniform keys | at least 7.95 rows per cycle | 8.000 sustained (65,536 rows, reads answered 41 cycles after the AR handshake, a 4,096-cycle window in the steady state); 8.000 at every seed 1 to 8 for read latencies up to 58 cycles, 7.877 at 59 and 7.758 at 60 | bench `workload` in `top-quick-dealer`, `sustain-2` |
-| Throughput, 32 B rows | 4 rows per cycle | 4.000 at each of the `rows32` run's six key sets (40,000 rows, reads answered 41 cycles after the AR handshake, at least 16,368 appends in a 4,096-cycle window); over key sets 1 to 400 none under that floor, worst key set 181 with 16,371 appends (3.9968), best 16,392 (4.0020); before the column buffers 35 of key sets 1 to 200 were under it | bench `rows32` in `top-quick-dealer`, `sustain-2` |
+| Throughput, 16 B rows, uniform keys | at least 7.95 rows per cycle | 8.000 sustained (65,536 rows, reads answered 41 cycles after the AR handshake, a 4,096-cycle window in the steady state); 8.000 at every seed 1 to 8 for read latencies up to 58 cycles, 7.877 at 59 and 7.758 at 60 | bench `workload` in `make bench`, `sustain-3` |
+| Throughput, 32 B rows | 4 rows per cycle | 4.000 at each of the `rows32` run's eight key sets (six in window a, two in window b); window a (40,000 rows, job cycles 1,500 to 5,595, floor 16,368 appends): at least 16,383 appends over key sets 1 to 400, at least 16,381 with reads answered 58 cycles after the AR handshake; window b (200,000 rows, job cycles 40,000 to 44,095): 16,384 at key sets 1 to 100; window c (300,000 rows, 65,536 cycles, floor 262,128): 262,112 (3.9995) at key set 44, under the floor, and at least 262,143 at key sets 1 to 64 otherwise, mean 4.0000 | bench `rows32` in `make bench`, `sustain-3` |
 | Flush queue peak, workload | below 32 | 29 | bench `workload` in `top-quick-dealer` |
 | Bench on the RTL and the netlists | every run passes | 12 of 12 and the slice reset bench on the RTL with the column buffers, both revisions; every run on the slice's synthesized and routed netlists, with the top's RTL; the top's netlists not run | `top-quick-dealer`, `slice-signoff-14` and `slice-signoff-15` (gatesim) |
 | Coverage, lines and branches | 90% at each level | top 100% and 99.38%, slice 100% and 100% (at 128) | `top-quick-dealer`, `slice-signoff-15` |
@@ -72,7 +72,7 @@ those views are typical only.
 | Flat timing across the levels | clean, setup at SS, hold at SS and FF | not run on the mended top; hold at SS is now judged and has no figure yet; on `top-route-6`: func SS -28.0 ps (25 endpoints), func FF hold -43.6 ps (5,857), shift SS +5,981.3 ps, shift FF hold -92.3 ps (5,918) | `make check-flat-timing` on `top-route-6` |
 | Scan enable arrival | the tester's 2.5 ns, the arrival and SE setup within one 10 ns shift cycle | passes on `top-route-9`: the latest SE pin at 1,067.6 ps, 3,631.3 ps of the 10,000 ps needed, spread 499.2 ps (10,616.6 ps on `top-route-6`); not yet run on a repaired top | `make check-scan-enable` on `top-route-9` |
 | Flush bound | 8 cycles from a line's last append, with nothing else pending | 5 cycles on every slice, at both lines, 16 B and 32 B rows; an assertion checks it in every RTL run | bench `cursors` |
-| B0 throughput, 16 B rows | at least 7.95 rows per cycle | 8.000 sustained at seed 1 on the B0 RTL, 8.000 at seeds 1 to 8 up to 58 cycles of read latency; 32 B rows hold their floor at every one of key sets 1 to 200, worst 16,371 appends | `make bench-b0` in `top-quick-dealer`, `sustain-2` |
+| B0 throughput, 16 B rows | at least 7.95 rows per cycle | 8.000 sustained at seed 1 on the B0 RTL, 8.000 at seeds 1 to 8 up to 58 cycles of read latency; 32 B rows: 16,384 appends at key sets 1 to 300 of window a and 1 to 100 of window b, at least 262,143 at key sets 1 to 64 of window c | `make bench-b0`, `sustain-3` |
 | B0 slice round | at most 1% of the instances moved, no clock cell changed, equal to the B0 RTL | 0 of 42,405 moved, 583 cells added and 177 removed, clock tree unchanged, sign-off's equiv and frozen pass on the edited database; its route has not finished, and setup reads -280.0 ps on the yield path before it | `slice-b0-1` |
 
 ## RTL freeze
@@ -148,6 +148,17 @@ exactly at a slice's rate no lost cycle was ever made up: 32 B rows read
 key sets under its floor (`sustain-2`). Now every one of 400 key sets holds
 its floor. The buffers take the top's synthesis from 50,785 to 83,724 cells
 (`top-route-11`).
+
+A seventh change lets the slice's flush queue move the line that a stalled
+row waits for to its head. In queue order a row on a busy line waited about
+four cycles for each line queued ahead of it, up to 100 cycles in long jobs,
+longer than the column buffer covers, so its port lost R cycles for good: in
+window b of the `rows32` run (job cycles 40,000 to 44,095 of 200,000 rows)
+6 of key sets 1 to 48 were under the floor on the base revision and 5 on B0,
+worst 16,315 appends, and in window c (65,536 cycles of 300,000 rows) 55 of
+64 (`sustain-3`). Now each key set of windows a and b holds 16,384 or 16,383 at 41 cycles
+appends, and one key set of window c stays under its floor. The slice's
+synthesis grows from 37,704 to 39,843 cells (`slice-route-6`).
 
 The B0 patches apply to the mended RTL unchanged, and the B0 bench passes.
 The slice's B0 round and the top's repair and B0 rounds still apply to the
