@@ -1010,3 +1010,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 83,724 synthesized (48,360 flip-flops), 136,312 instances placed; 4,419 padding and 1,639 hold buffers in the tree
+   * - sustain-3
+     - rpu_top
+     - sustained throughput with the flush queue moving a waited-for line (make bench-sweep-32b in windows a, b and c, bench-sweep-16b and their B0 forms), and the previous RTL and a two-beat column buffer on copies (runs/sustain-3.rst)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 32 B: windows a and b hold the floor at every key set; window c under it at base key set 44 (3.9995)

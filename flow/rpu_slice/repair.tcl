@@ -867,12 +867,29 @@ dict for {pin state} $slew_after {
     set worst_slew_after [expr {max($worst_slew_after, [lindex $state 1])}]
 }
 
+# Judge setup as sign-off's func mode does, with the scan enable and test
+# mode held low. Without that their paths into the clock gates' SE pins are
+# timed at the core clock's period, which neither mode does (shift runs at
+# 10 ns). Hold is judged without it, so the scan paths count as well.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set func_setup {}
+foreach corner $::env(CORNERS) {
+    dict set func_setup $corner [repair_worst max $corner]
+    puts [format "repair: %s setup slack in func mode %.1f ps" $corner [dict get $func_setup $corner]]
+}
+report_checks -path_delay max -format end -group_path_count 5
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # Compare before and after
-puts "repair: figure                 before      after"
+puts "repair: figure                 before      after (setup after in func mode)"
 set missed {}
 foreach corner $::env(CORNERS) {
     foreach {check side} {setup max hold min} {
-        set after [repair_worst $side $corner]
+        if {$check eq "setup"} {
+            set after [dict get $func_setup $corner]
+        } else {
+            set after [repair_worst $side $corner]
+        }
         puts [format "repair: %-5s %-5s slack %9.1f %10.1f ps" $corner $check [dict get $before $corner $check] $after]
         if {$after < 0} {
             lappend missed "$check at $corner"

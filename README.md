@@ -200,12 +200,16 @@ Every open item is a row in signoff/pending, with its figure and run.
   entry then loads the same head beat half a cycle earlier and is equal
   cycle for cycle in a simulation without delays.
 - The column buffers' depth of six R beats was chosen by measurement over
-  key sets 1 to 400 on one memory (in-order reads, 42 cycles after the AR
-  handshake for the comparison of depths, 41 for the RTL's); no proof
-  bounds the depth that every key set needs, and at five beats key set 277
-  missed by two rows.
-- The depth comparison ran on copies of the dealer outside the repository;
-  the committed sweep targets reproduce the figures of the RTL's depth only.
+  key sets 1 to 400, when a row could still wait behind the whole flush
+  queue. Since the queue moves a waited-for line to its head, two beats hold
+  every key set of windows a and b that they ran, so the bench does not tell
+  two beats from six (`make bench-dealer-case` passes its run). No proof
+  bounds the wait on a busy line or the depth that every job needs.
+- A slice whose flush queue stays at its threshold of 29 takes rows only at
+  its share of the port, and a stall in that time fills its column buffer:
+  window c of key set 44 reads 3.9995 rows per cycle (`sustain-3`).
+- The depth comparisons ran on copies of the dealer outside the repository,
+  except the two-beat copy of `make bench-dealer-case`.
 - The merge's early offer relies on the slice sending a line's second beat
   in the cycle after the first; an assertion checks it in RTL runs, but no
   formal proof covers it.
@@ -226,8 +230,9 @@ Verilog for the four-state reset simulation, KLayout for the GDS, and rumur
 |---|---|
 | `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants at both levels, the slice through global placement, `signoff --early` at both levels and the floorplan check |
 | `make bench` | every testbench run on the RTL |
-| `make bench-sweep-32b`, `make bench-sweep-16b` | the sustained throughput over key sets (32 B rows, `SWEEP_KEYSETS`) or seeds and read latencies (16 B rows); `make bench-b0-sweep-32b` and `make bench-b0-sweep-16b` on the B0 sources (not in CI) |
-| `make bench-dealer-case` | the `rows32` run on a column buffer of two beats, which must fail (not in CI) |
+| `make bench-sweep-32b`, `make bench-sweep-16b` | the sustained throughput over key sets (32 B rows, `SWEEP_KEYSETS`, in window `SWEEP_32B_WINDOW` a, b or c) or seeds and read latencies (16 B rows); `make bench-b0-sweep-32b` and `make bench-b0-sweep-16b` on the B0 sources (not in CI) |
+| `make bench-hurry-case` | the `rows32` run on a flush queue in plain order, which must fail (not in CI) |
+| `make bench-dealer-case` | the `rows32` run on a column buffer of two beats, which was to fail and now passes (listed in signoff/pending, not in CI) |
 | `make model` | the protocol models (not in CI) |
 | `make slice-place` | the slice through detailed placement, in build/rpu_slice |
 | `make slice-abstract` | the slice's LEF and Liberty views, one corner per session |
