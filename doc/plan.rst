@@ -361,7 +361,10 @@ cells and 256 gave 45,124, against the 28,000 cells per slice that the plan
 estimated, so the slice holds four data macros. On the RTL of the freeze the
 synthesis gives 37,704 cells (5,445 um2) at 128 and 45,137 (6,399 um2) at
 256. The routed slice at 256 partitions held 7,912 um2 of cells, 24% more
-than its synthesis, and the same growth is assumed at 128.
+than its synthesis, and the same growth is assumed at 128. The flush queue's
+move of a waited-for line takes the synthesis at 128 to 39,843 cells, and
+the routed slice holds 7,035 um2 of cells, 47.46% of its core with the
+macros (run ``slice-route-6``).
 
 The planned sizes follow the synthesis at 128 partitions: about 38,000 cells
 for each slice (37,704) and about 51,000 for the top's own logic (50,718),

@@ -1020,3 +1020,23 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 32 B: windows a and b hold the floor at every key set; window c under it at base key set 44 (3.9995)
+   * - slice-route-6
+     - rpu_slice
+     - synthesis to the repair stage's route on the RTL of d2ec693 (flush queue moves a waited-for line); the repair stage judges setup in func mode
+     - +2.4 after the repair round (func), -17.2 before it
+     - -
+     - +10.0
+     - -
+     - 0
+     - 27,613 core, 47.46% used
+     - 39,843 synthesized, 49,227 before the repair round
+   * - slice-signoff-17
+     - rpu_slice
+     - full signoff run of slice-route-6's repair result, --record
+     - +2.4
+     - -
+     - +10.0
+     - -
+     - -
+     - -
+     - SIGNOFF PASS: 28 passed; mutants 30 of 30 and 16 of 20, coverage 100% and 100%

@@ -10,10 +10,10 @@ that the top places eight times around a spine. Each slice serves 128
 partitions (`PARTITIONS`) and holds four `fakeram_256x128` line banks and one
 `fakeram7_256x32` cursor memory.
 
-![routed rpu_slice](runs/rpu_slice_routed_small.png)
+![routed rpu_slice](runs/rpu_slice_route6_small.png)
 
-The routed slice at 128 partitions (run `slice-route-3`,
-runs/rpu_slice_routed.png): four line banks in two pairs facing their
+The routed slice at 128 partitions (run `slice-route-6`,
+runs/rpu_slice_route6.png): four line banks in two pairs facing their
 18 um channels along the outer edge, the cursor memory at the east end, and
 the logic band with every port on the edge that faces the spine. The routed
 top of `top-route-9` is in runs/rpu_top_route9.png
@@ -46,29 +46,29 @@ those views are typical only.
 | Throughput, 16 B rows, uniform keys | at least 7.95 rows per cycle | 8.000 sustained (65,536 rows, reads answered 41 cycles after the AR handshake, a 4,096-cycle window in the steady state); 8.000 at every seed 1 to 8 for read latencies up to 58 cycles, 7.877 at 59 and 7.758 at 60 | bench `workload` in `make bench`, `sustain-3` |
 | Throughput, 32 B rows | 4 rows per cycle | 4.000 at each of the `rows32` run's eight key sets (six in window a, two in window b); window a (40,000 rows, job cycles 1,500 to 5,595, floor 16,368 appends): at least 16,383 appends over key sets 1 to 400, at least 16,381 with reads answered 58 cycles after the AR handshake; window b (200,000 rows, job cycles 40,000 to 44,095): 16,384 at key sets 1 to 100; window c (300,000 rows, 65,536 cycles, floor 262,128): 262,112 (3.9995) at key set 44, under the floor, and at least 262,143 at key sets 1 to 64 otherwise, mean 4.0000 | bench `rows32` in `make bench`, `sustain-3` |
 | Flush queue peak, workload | below 32 | 29 | bench `workload` in `top-quick-dealer` |
-| Bench on the RTL and the netlists | every run passes | 12 of 12 and the slice reset bench on the RTL with the column buffers, both revisions; every run on the slice's synthesized and routed netlists, with the top's RTL; the top's netlists not run | `top-quick-dealer`, `slice-signoff-14` and `slice-signoff-15` (gatesim) |
-| Coverage, lines and branches | 90% at each level | top 100% and 99.38%, slice 100% and 100% (at 128) | `top-quick-dealer`, `slice-signoff-15` |
-| Mutants (30 drawn, 20 control) | 85% and 70% caught | top 27 of 30 and 20 of 20, slice 30 of 30 and 16 of 20 (at 128); of the top's three survivors the response packer's has a test since (the order run), the slice's flush read wait slot and the clock of a column buffer entry have none (see Known weaknesses) | `top-quick-dealer`, `slice-signoff-15` |
+| Bench on the RTL and the netlists | every run passes | 12 of 12 and the slice reset bench on the RTL, both revisions (`make bench`, 28.4 s of the 40 s budget); every gate-level run on the slice's synthesized and routed netlists, with the top's RTL; the top's netlists not run | `make bench`, `slice-signoff-17` (gatesim) |
+| Coverage, lines and branches | 90% at each level | top 100% and 99.38% (`top-quick-dealer`), slice 100% and 100% at 128 partitions (`slice-signoff-17`) | `top-quick-dealer`, `slice-signoff-17` |
+| Mutants (30 drawn, 20 control) | 85% and 70% caught | top 27 of 30 and 20 of 20 (`top-quick-dealer`), slice 30 of 30 and 16 of 20 at 128 partitions (`slice-signoff-17`); of the top's three survivors the response packer's has a test since (the order run), the slice's flush read wait slot and the clock of a column buffer entry have none (see Known weaknesses) | `top-quick-dealer`, `slice-signoff-17` |
 | Protocol models | no error, weak variants fail | passed | `make model` |
-| Slice cells | the specification's setting of 76,000 (1.5 times allowed) | 37,704 synthesized, 45,901 routed at 128 partitions | `slice-route-4`, `slice-signoff-10` (size) |
+| Slice cells | the specification's setting of 76,000 (1.5 times allowed) | 39,843 synthesized, 49,227 routed at 128 partitions | `slice-route-6`, `slice-signoff-17` (size) |
 | Top cells | the specification's setting of 102,000 (1.5 times allowed) | 83,724 synthesized with the dealers' column buffers (50,785 without), 136,312 instances after placement's repair | `top-route-11` |
 | Slice setup slack at SS, placed | no worse than -47 ps | +34.60 ps at 128 partitions (+30.15 ps at 256); +3.50 ps after the tree | `slice-route-3`, `slice-place-2` |
 | Top setup slack at SS, placed | no worse than -47 ps | with the column buffers: -232.3 ps after the tree and -24.8 ps after its repair (the skid entries' gate enables), hold -1.26 ps; the placed figure was not read out (`top-route-11`); before them -26.7 ps placed at 128 partitions (`top-route-4`) and -0.87 ps after the tree, -48.1 ps on the global route (`top-route-6`) | `top-route-11`, `top-route-4`, `top-route-6` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS at 128 partitions, 28 checks passed, the die-area goal among them, with the top's RTL of the column buffers in its bench | `slice-signoff-16` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS at 128 partitions, 28 checks passed, the die-area goal among them, on the layout of the flush queue's moved line, with the top's RTL in its bench | `slice-signoff-17` |
 | Top sign-off | SIGNOFF PASS | not signed off: the top with the column buffers (`top-route-11`) did not get past its global route; the last whole run (`top-signoff-8`, on `top-route-6`) ended in SIGNOFF OPEN with routing, ir, drc, lvs, slack, clocks and electrical open; on `top-route-9`, before any repair, a partial run found lvs clean and power passing, with slack (setup -84.4 ps, hold -108.4 ps) and slew (208 pins) open, and its routing, clocks and ir checks did not end | `top-signoff-8`, `top-signoff-9` |
-| Slice setup and hold, routed, SS and FF | no miss | setup +19.9 ps, hold +6.9 ps | `slice-signoff-10` |
-| Slice slew, routed | 320 ps at SS | none over after the repair stage (77 pins over, worst 363.1 ps, before it) | `slice-route-3`, `slice-signoff-8` |
-| Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean on the repair result at 128 partitions | `slice-signoff-8` |
-| Slice utilization | 46% (own tolerance 2 points) | 46.08% routed | `make check-utilization` on `slice-route-4` |
+| Slice setup and hold, routed, SS and FF | no miss | setup +2.4 ps at SS in func, hold +10.0 ps at FF | `slice-signoff-17` |
+| Slice slew, routed | 320 ps at SS | none over (sign-off's electrical check passes) | `slice-signoff-17` |
+| Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean on the repair result at 128 partitions | `slice-signoff-17` |
+| Slice utilization | 46% (own tolerance 2 points) | 47.46% routed | `make check-utilization` on `slice-route-6` |
 | Channels between slices | at most 12 um | 11.610 um at 128 partitions (11.934 um at 256) | `make check-channels` on `top-route-6` |
 | Spine global route overflow | none | 1,495 in 560 tiles with the dealers' column buffers, at x = 200 to 300 um (`top-route-11`); before them 0 on every layer at 128 partitions, with 13,986 nets of 100 um or more on M4 to M7 and a third of M4 kept from the global route (17,667 at 256, also 0) | `top-route-11`, `top-route-6`, `top-route-1` |
 | Top detailed route | no violation | not run with the column buffers (the global route of `top-route-11` ended with overflow); before them 0 after passes 0 to 6 on `top-route-10` (before:  95 left after passes 0 to 6, 93 of them rectangle-only spots where cell pins land on the wide clock nets' M4; the router's next pass, on guide tiles, outgrew the machine's 47 GB on `top-route-8`); the repair stage's route not yet run | `top-route-10`, `top-route-9` |
 | Slice clock insertion, skew | about 230 ps, 40 ps (plan) | every sink 201.0 to 232.3 ps at SS from the slice's pin, mean 220.5 ps, 31.3 ps of spread (103.3 ps before); port registers within 20.1 ps of their mean of 271.1 ps at SS | `slice-route-4`, `slice-signoff-10` |
 | Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | with the column buffers, estimated after the tree only: top registers 470.7 to 525.0 ps at WC with local nets at full resistance, 54.3 ps of skew (`top-route-11`); missed at SS on `top-route-9`: up to 611.3 ps with 103.4 ps of skew, which is the spread of the top's own registers (468.5 to 571.9 ps), each slice within 33.4 ps; FF passes (439.8 ps, 87.3 ps) | `make check-clock-insertion` on `top-route-9` |
 | SLVT share | at most 35% | slice 5.25% (repair result), top 10.01%, overall 6.23% at 128 partitions | `make check-slvt` on `slice-route-3`, `top-route-6` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.22%; top VDD 1.80% in the drop analysis's log on `top-route-9`, whose ir check gave no verdict before the run was stopped (2.0844% and failing on `top-route-6`) | `slice-signoff-10`, `top-signoff-9`, `top-signoff-8` |
-| Scan shift, every chain | shifts its length | passes: the slice's 8 chains on `slice-route-4` (longest 1,125); the top's 16 on `top-route-6` | `make scan-shift-slice` on `slice-route-4`, `make scan-shift` on `top-route-6` |
-| Four-state reset | no control output unknown | passes on the slice of `slice-route-4` and on the top of `top-route-6` | `make four-state-slice` on `slice-route-4`, `make four-state` on `top-route-6` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.25%; top VDD 1.80% in the drop analysis's log on `top-route-9`, whose ir check gave no verdict before the run was stopped (2.0844% and failing on `top-route-6`) | `slice-signoff-17`, `top-signoff-9`, `top-signoff-8` |
+| Scan shift, every chain | shifts its length | passes: the slice's 8 chains on `slice-route-6` (longest 1,126); the top's 16 on `top-route-6` | `make scan-shift-slice` on `slice-route-6`, `make scan-shift` on `top-route-6` |
+| Four-state reset | no control output unknown | passes on the slice of `slice-route-6` and on the top of `top-route-6` | `make four-state-slice` on `slice-route-6`, `make four-state` on `top-route-6` |
 | Flat timing across the levels | clean, setup at SS, hold at SS and FF | not run on the mended top; hold at SS is now judged and has no figure yet; on `top-route-6`: func SS -28.0 ps (25 endpoints), func FF hold -43.6 ps (5,857), shift SS +5,981.3 ps, shift FF hold -92.3 ps (5,918) | `make check-flat-timing` on `top-route-6` |
 | Scan enable arrival | the tester's 2.5 ns, the arrival and SE setup within one 10 ns shift cycle | passes on `top-route-9`: the latest SE pin at 1,067.6 ps, 3,631.3 ps of the 10,000 ps needed, spread 499.2 ps (10,616.6 ps on `top-route-6`); not yet run on a repaired top | `make check-scan-enable` on `top-route-9` |
 | Flush bound | 8 cycles from a line's last append, with nothing else pending | 5 cycles on every slice, at both lines, 16 B and 32 B rows; an assertion checks it in every RTL run | bench `cursors` |
@@ -166,27 +166,29 @@ rebuilt layouts, so no ECO script was retired.
 
 ## Status
 
-The slice's SIGNOFF PASS is `slice-signoff-16`, on the RTL of main. The top
+The slice's SIGNOFF PASS is `slice-signoff-17`, on the RTL of main. The top
 and the B0 revision are not signed off, and release 1.0 is not declared.
 
-- `rpu_slice` is the layout of `slice-route-5`; the slice's RTL has not
-  changed since. Its sign-off runs the top's RTL in its bench, and
-  `slice-signoff-16` passes all 28 checks with the column buffers and the
-  order run's new passes in that bench.
-- `rpu_top` carries the dealers' column buffers, so it was rebuilt from
-  synthesis (`top-route-11`, 83,724 cells synthesized): placed, its tree
-  built (setup -24.8 ps, hold -1.26 ps after the tree's repair, 54.3 ps of
-  both-level skew estimated), but its global route ended with 1,495 of
-  overflow in 560 tiles where the column buffers' fences and the line
-  buffers' end together in the spine's west half, so the detailed
-  route, the flat checks, the repair stage and sign-off did not run. The
-  placed top is in runs/rpu_top_route11_placed.png.
-- The B0 revision's bench passes on the RTL with the column buffers. The
-  slice's ECO round is edited and proven (`slice-b0-1`) but not routed, and
-  the top's round, B0's sign-off and its hand-off have not run.
-- No ECO script or patch is retired: the slice's layout is unchanged, and
-  the top's repair and B0 rounds act on the routed top that the flow gives
-  them; neither has run on `top-route-11`.
+- `rpu_slice` is the layout of `slice-route-6`, rebuilt from synthesis for
+  the flush queue's moved line. It passes all 28 checks of sign-off with the
+  top's RTL in its bench, and the slice's own scan shift, four-state reset
+  and utilization checks.
+- `rpu_top` carries the dealers' column buffers and reads the slice's views,
+  so it must be rebuilt from synthesis on `slice-route-6`'s views. Its last
+  layout, `top-route-11` (83,724 cells synthesized, on `slice-route-5`'s
+  views), was placed and its tree built (setup -24.8 ps, hold -1.26 ps after
+  the tree's repair, 54.3 ps of both-level skew estimated), but its global
+  route ended with 1,495 of overflow in 560 tiles where the column buffers'
+  fences and the line buffers' end together in the spine's west half, so the
+  detailed route, the flat checks, the repair stage and sign-off did not
+  run. The placed top is in runs/rpu_top_route11_placed.png.
+- The B0 revision's bench passes on the mended RTL. The slice's ECO round is
+  edited and proven on `slice-route-4`'s layout (`slice-b0-1`) but not
+  routed, and it has not run on `slice-route-6`; the top's round, B0's
+  sign-off and its hand-off have not run.
+- No ECO script or patch is retired: the slice's B0 round and the top's
+  repair and B0 rounds act on whichever routed databases the flow gives
+  them, and none has run on `slice-route-6` or a top built on it.
 
 Every open item is a row in signoff/pending, with its figure and run.
 
