@@ -7,18 +7,20 @@ rpu_slice,bench_rows_per_cycle_32b_keyset_13,4
 rpu_slice,bench_rows_per_cycle_32b_keyset_150,4
 rpu_slice,bench_rows_per_cycle_32b_keyset_17,4
 rpu_slice,bench_rows_per_cycle_32b_keyset_60,4
-rpu_slice,cell_area_um2,6653.69
+rpu_slice,bench_rows_per_cycle_32b_window_b_keyset_26,4
+rpu_slice,bench_rows_per_cycle_32b_window_b_keyset_39,4
+rpu_slice,cell_area_um2,7034.56
 rpu_slice,core_area_um2,27613.5
 rpu_slice,die_area_um2,28355.4
 rpu_slice,excepted_endpoints,0
 rpu_slice,exceptions,2
-rpu_slice,hold_slack_ns,0.006902
+rpu_slice,hold_slack_ns,0.010046
 rpu_slice,period_ns,0.9375
-rpu_slice,power_mw,27.8455
-rpu_slice,setup_slack_ns,0.019946
-rpu_slice,synth_cells,37699
-rpu_slice,timed_endpoints,37894
-rpu_slice,wire_length_um,361504
+rpu_slice,power_mw,28.1934
+rpu_slice,setup_slack_ns,0.002402
+rpu_slice,synth_cells,39838
+rpu_slice,timed_endpoints,37930
+rpu_slice,wire_length_um,377565
 rpu_top,bench_queue_peak,29
 rpu_top,bench_rows_per_cycle,7.998
 rpu_top,bench_rows_per_cycle_32b,3.997
