@@ -186,21 +186,24 @@ priority lasts, the queue drains by 1/16 line per cycle, and going from 24 to
 appends; the slice's beats then wait in its column buffer in the dealer,
 which holds six R beats, while the port's other slices go on.
 
-The figures below are from run ``sustain-2``, on the RTL with the dealer's
-column buffers, reads answered 41 cycles after the AR handshake. An earlier
-measurement of B0, before the credit mends of the merge and the dealer,
-found ``workload`` under 7.95 at 5 of 12 seeds (run ``b0-seeds-1``); it no
-longer describes the RTL.
+The figures below are from run ``sustain-3``, on the RTL with the dealer's
+column buffers and the flush queue's moved line, reads answered 41 cycles
+after the AR handshake. Windows a, b and c of the ``rows32`` run are those of
+the interface's AXI section. An earlier measurement of B0, before the credit
+mends of the merge and the dealer, found ``workload`` under 7.95 at 5 of 12
+seeds (run ``b0-seeds-1``); it no longer describes the RTL.
 
 =============================== ===================== =====================
 Figure                          Base                  B0
 =============================== ===================== =====================
-``workload``, seeds 1 to 12     8.000 at every seed   8.000 at every seed
 ``workload``, seeds 1 to 8, up  8.000                 8.000
 to 58 cycles
-``rows32``, its six key sets    4.000 each            4.000 each
-``rows32`` floor, key sets 1 to none under; worst     none under; worst
-200                             16,371 appends        16,371 appends
+``rows32``, its eight key sets  4.000 each            4.000 each
+window a, key sets 1 to 400     none under; at least  16,384 each (key
+on base, 1 to 300 on B0         16,383 appends        sets 1 to 300)
+window b, key sets 1 to 100     16,384 each           16,384 each
+window c, key sets 1 to 64      key set 44 under,     none under; at least
+                                262,112 appends       262,143 appends
 queue peak                      29                    29
 =============================== ===================== =====================
 
