@@ -1040,3 +1040,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - SIGNOFF PASS: 28 passed; mutants 30 of 30 and 16 of 20, coverage 100% and 100%
+   * - top-quick-hurry
+     - both
+     - .ci/run on a clean clone of 2da660c with an empty HOME (28 min 34 s): sign-off's lock, design, bench, coverage and mutants at both levels, the slice through global placement, the early checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed; top coverage 100% and 99.39%, mutants 29 of 30 and 20 of 20 (survivor an inverted clock at a column buffer entry's gate); slice mutants 30 of 30 and 16 of 20

@@ -47,8 +47,8 @@ those views are typical only.
 | Throughput, 32 B rows | 4 rows per cycle | 4.000 at each of the `rows32` run's eight key sets (six in window a, two in window b); window a (40,000 rows, job cycles 1,500 to 5,595, floor 16,368 appends): at least 16,383 appends over key sets 1 to 400, at least 16,381 with reads answered 58 cycles after the AR handshake; window b (200,000 rows, job cycles 40,000 to 44,095): 16,384 at key sets 1 to 100; window c (300,000 rows, 65,536 cycles, floor 262,128): 262,112 (3.9995) at key set 44, under the floor, and at least 262,143 at key sets 1 to 64 otherwise, mean 4.0000 | bench `rows32` in `make bench`, `sustain-3` |
 | Flush queue peak, workload | below 32 | 29 | bench `workload` in `top-quick-dealer` |
 | Bench on the RTL and the netlists | every run passes | 12 of 12 and the slice reset bench on the RTL, both revisions (`make bench`, 28.4 s of the 40 s budget); every gate-level run on the slice's synthesized and routed netlists, with the top's RTL; the top's netlists not run | `make bench`, `slice-signoff-17` (gatesim) |
-| Coverage, lines and branches | 90% at each level | top 100% and 99.38% (`top-quick-dealer`), slice 100% and 100% at 128 partitions (`slice-signoff-17`) | `top-quick-dealer`, `slice-signoff-17` |
-| Mutants (30 drawn, 20 control) | 85% and 70% caught | top 27 of 30 and 20 of 20 (`top-quick-dealer`), slice 30 of 30 and 16 of 20 at 128 partitions (`slice-signoff-17`); of the top's three survivors the response packer's has a test since (the order run), the slice's flush read wait slot and the clock of a column buffer entry have none (see Known weaknesses) | `top-quick-dealer`, `slice-signoff-17` |
+| Coverage, lines and branches | 90% at each level | top 100% and 99.39% (`top-quick-hurry`), slice 100% and 100% at 128 partitions (`slice-signoff-17`) | `top-quick-hurry`, `slice-signoff-17` |
+| Mutants (30 drawn, 20 control) | 85% and 70% caught | top 29 of 30 and 20 of 20 (`top-quick-hurry`), slice 30 of 30 and 16 of 20 at 128 partitions (`slice-signoff-17`); the top's survivor is an inverted clock at a column buffer entry's gate, which has no test, as has the slice's flush read wait slot that an earlier draw left alive (see Known weaknesses) | `top-quick-hurry`, `slice-signoff-17` |
 | Protocol models | no error, weak variants fail | passed | `make model` |
 | Slice cells | the specification's setting of 76,000 (1.5 times allowed) | 39,843 synthesized, 49,227 routed at 128 partitions | `slice-route-6`, `slice-signoff-17` (size) |
 | Top cells | the specification's setting of 102,000 (1.5 times allowed) | 83,724 synthesized with the dealers' column buffers (50,785 without), 136,312 instances after placement's repair | `top-route-11` |
