@@ -2,7 +2,15 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
-source $::env(FASTROUTE_TCL)
+
+# Route on the route stage's layers, so that the overflow compares with its
+# own. The placement's layers leave M2 three quarters of its tracks and the
+# long nets too, against half and none in the route stage. The placement's
+# settings lack route.mk's span limit, so its value is set here.
+if {![info exists ::env(TOP_LONG_NET_UM)]} {
+  set ::env(TOP_LONG_NET_UM) 100
+}
+source $::env(TOP_FLOW)/global_route_layers.tcl
 
 # Route globally and keep going through congestion, so that the overflow is
 # measured. A few rip-up rounds are enough for a measure, and the later

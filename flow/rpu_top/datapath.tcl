@@ -1,7 +1,7 @@
 # rpu_top datapath fences
 
 # Fence each slice's column buffer in the dealers and its share of the
-# merges' line buffers half way along its link. Left to the placer, a
+# merges' line buffers at fixed points along its link. Left to the placer, a
 # register between two far points may sit anywhere on the line between them,
 # so the 256 staging bits of one slice spread over 500 um and their select
 # crossed all of it (-651 ps, the run after top-place-7). The north row's
@@ -67,10 +67,9 @@ foreach inst [[flow::block] getInsts] {
   }
 }
 
-# Put each column buffer half way between the west units and
-# its slice's stage. Put the line buffers nearer the west end, at 35% of the
-# way, because the AW and W paths from them carry the lanes and their join,
-# while the paths into them carry no logic (top-place-13).
+# Put the line buffers at 35% of the way from the west units to their
+# slice's stage, because the AW and W paths from them carry the lanes and
+# their join, while the paths into them carry no logic (top-place-13).
 #
 # In y the line buffers stand half way between the fences nearer the centre
 # line (the staging registers and the reset hops) and the slice's stage
@@ -79,9 +78,19 @@ foreach inst [[flow::block] getInsts] {
 # W data shared the bands beside the slices' port edges, where two thirds of
 # the first detailed route's violations lay (top-route-2).
 # A column buffer holds six R beats (3,100 cells, 1,130 um2), so its fence
-# is 20 um tall and filled to 62%, which keeps it about 90 um wide between
-# its neighbours 112 um apart. It lies 3 um off the centre line and ends
-# below the reset repeater that stands 30 um off it.
+# is 20 um tall and filled to 62%, about 90 um wide. It lies 3 um off the
+# centre line and ends below the reset repeaters that stand 30 um off it.
+#
+# The column buffers of the west two slices stand over their slice's column
+# data pins. Half way along the link, slice 1's buffer and its read
+# multiplexer ended at x = 254 um, where the lanes' pick crosses from the
+# line buffers of slice 3 to those of slice 2, and the global route was over
+# capacity across the whole spine there (top-route-11).
+#
+# The buffers of the east two slices stand together half way to slice 3's
+# stage, slice 2's beyond the reset repeaters. Slice 3's buffer stays where
+# it was, since the room flag of the farthest buffer sets the head's clock
+# gate enables, the worst setup paths after the clock tree (top-route-11).
 set staging_height 20.0
 set staging_offset 13.0
 set staging_fill 0.62
@@ -127,8 +136,26 @@ for {set port 0} {$port < 2} {incr port} {
         flow::fail "rpu_top datapath: no $kind registers for port $port, slice $slice"
       }
     }
-    datapath_fence staging_${port}_$slice [expr {($west_x + $stage_x) / 2.0}] \
-      [expr {$spine_y + $staging_offset * $side}] $staging_height $staging_fill [dict get $staging $port,$slice]
+    if {$slice < 2} {
+      set column_pins {}
+      foreach iterm [[[flow::block] findInst u_slice_$index] getITerms] {
+        if {[string match col_data* [[$iterm getMTerm] getName]]} {
+          set box [$iterm getBBox]
+          lappend column_pins [flow::um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+      }
+      set staging_x [expr {[tcl::mathop::+ {*}[flow::require $column_pins "column pins of slice $index"]] / [llength $column_pins]}]
+      set staging_y [expr {$spine_y + $staging_offset * $side}]
+    } else {
+      lassign [::rpu_top::slice_origin [expr {4 * $port + 3}]] east_x
+      set staging_x [expr {($west_x + $east_x + $::rpu_top::slice_w / 2.0) / 2.0}]
+      if {$slice == 3} {
+        set staging_y [expr {$spine_y + $staging_offset * $side}]
+      } else {
+        set staging_y [expr {$spine_y + ($inner_limit + 4.0 + $staging_height / 2.0) * $side}]
+      }
+    }
+    datapath_fence staging_${port}_$slice $staging_x $staging_y $staging_height $staging_fill [dict get $staging $port,$slice]
     datapath_fence lines_${port}_$slice [expr {0.35 * $stage_x}] \
       [expr {$spine_y + $lines_offset * $side}] $lines_height $lines_fill [dict get $lines $port,$slice]
   }

@@ -36,7 +36,7 @@ source $::env(TOP_FLOW)/axi_head.tcl
 # Fence the die-crossing pipeline hops at their planned points
 source $::env(TOP_FLOW)/hops.tcl
 
-# Fence each slice's staging registers and line buffers half way along its link
+# Fence each slice's column buffer and line buffers at fixed points along its link
 source $::env(TOP_FLOW)/datapath.tcl
 
 # The rows along the south and north die edges stay as they are, although
