@@ -1050,3 +1050,14 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - passed; top coverage 100% and 99.39%, mutants 29 of 30 and 20 of 20 (survivor an inverted clock at a column buffer entry's gate); slice mutants 30 of 30 and 16 of 20
+   * - top-place-17
+     - rpu_top
+     - placement and tree on top-route-11's RTL and slice-route-5's views, in a work folder of its own, with the column buffers of slices 0 and 1 over their column pins and those of slices 2 and 3 stacked (runs/top-place-17.rst)
+     - -14.65 after the tree's repair
+     - -27.1
+     - -0.75
+     - 176 in 121 tiles before the tree, 391 in 251 after it (probe, 5 rounds, route stage layers)
+     - -
+     - -
+     - 83,724 synthesized; 386 hold and 4,594 padding buffers
+
