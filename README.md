@@ -61,7 +61,7 @@ those views are typical only.
 | Slice DRC, LVS, routing, grid, structure, equivalence, gate-level bench | clean | clean on the repair result at 128 partitions | `slice-signoff-17` |
 | Slice utilization | 46% (own tolerance 2 points) | 47.46% routed | `make check-utilization` on `slice-route-6` |
 | Channels between slices | at most 12 um | 11.610 um at 128 partitions (11.934 um at 256) | `make check-channels` on `top-route-6` |
-| Spine global route overflow | none | 1,495 in 560 tiles with the dealers' column buffers, at x = 200 to 300 um (`top-route-11`); before them 0 on every layer at 128 partitions, with 13,986 nets of 100 um or more on M4 to M7 and a third of M4 kept from the global route (17,667 at 256, also 0) | `top-route-11`, `top-route-6`, `top-route-1` |
+| Spine global route overflow | none | with the column buffers moved, 391 in 251 tiles in the placement's probe after the tree (route stage layers, 5 rounds), mostly at the AXI head's W register band (`top-place-17`); with them half way along their links 1,495 in 560 tiles, at x = 200 to 300 um (`top-route-11`); before them 0 on every layer at 128 partitions, with 13,986 nets of 100 um or more on M4 to M7 and a third of M4 kept from the global route (17,667 at 256, also 0) | `top-place-17`, `top-route-11`, `top-route-6`, `top-route-1` |
 | Top detailed route | no violation | not run with the column buffers (the global route of `top-route-11` ended with overflow); before them 0 after passes 0 to 6 on `top-route-10` (before:  95 left after passes 0 to 6, 93 of them rectangle-only spots where cell pins land on the wide clock nets' M4; the router's next pass, on guide tiles, outgrew the machine's 47 GB on `top-route-8`); the repair stage's route not yet run | `top-route-10`, `top-route-9` |
 | Slice clock insertion, skew | about 230 ps, 40 ps (plan) | every sink 201.0 to 232.3 ps at SS from the slice's pin, mean 220.5 ps, 31.3 ps of spread (103.3 ps before); port registers within 20.1 ps of their mean of 271.1 ps at SS | `slice-route-4`, `slice-signoff-10` |
 | Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | with the column buffers, estimated after the tree only: top registers 470.7 to 525.0 ps at WC with local nets at full resistance, 54.3 ps of skew (`top-route-11`); missed at SS on `top-route-9`: up to 611.3 ps with 103.4 ps of skew, which is the spread of the top's own registers (468.5 to 571.9 ps), each slice within 33.4 ps; FF passes (439.8 ps, 87.3 ps) | `make check-clock-insertion` on `top-route-9` |
@@ -175,13 +175,15 @@ and the B0 revision are not signed off, and release 1.0 is not declared.
   and utilization checks.
 - `rpu_top` carries the dealers' column buffers and reads the slice's views,
   so it must be rebuilt from synthesis on `slice-route-6`'s views. Its last
-  layout, `top-route-11` (83,724 cells synthesized, on `slice-route-5`'s
-  views), was placed and its tree built (setup -24.8 ps, hold -1.26 ps after
-  the tree's repair, 54.3 ps of both-level skew estimated), but its global
-  route ended with 1,495 of overflow in 560 tiles where the column buffers'
-  fences and the line buffers' end together in the spine's west half, so the
-  detailed route, the flat checks, the repair stage and sign-off did not
-  run. The placed top is in runs/rpu_top_route11_placed.png.
+  layout with a global route, `top-route-11`, ended that route with 1,495 of
+  overflow in 560 tiles where slice 1's column buffer, half way along its
+  link, ended at the lanes' crossing of the spine, so the detailed route, the
+  flat checks, the repair stage and sign-off did not run. The column buffers
+  of slices 0 and 1 now stand over their column pins and those of slices 2
+  and 3 together, which cut the placement's probe overflow after the tree
+  from 1,592 to 391 (`top-place-17`, runs/rpu_top_place17.png). `top-route-12`
+  rebuilds the top with them on `slice-route-6`'s views (83,724 cells
+  synthesized) and has not reached its global route.
 - The B0 revision's bench passes on the mended RTL. The slice's ECO round is
   edited and proven on `slice-route-4`'s layout (`slice-b0-1`) but not
   routed, and it has not run on `slice-route-6`; the top's round, B0's
