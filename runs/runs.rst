@@ -1060,4 +1060,14 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 83,724 synthesized; 386 hold and 4,594 padding buffers
+   * - top-route-12
+     - rpu_top
+     - synthesis to global route on the RTL of main and slice-route-6's views, with top-place-17's fences; the global route stopped in its rip-up rounds for landing
+     - -7.34 after the tree's repair (-167.3 before it)
+     - -7.42 after the tree's repair
+     - -0.39 after the tree
+     - not known (stopped)
+     - -
+     - -
+     - 83,724 synthesized; 4,524 padding and 1,667 hold buffers in the tree
 

@@ -53,7 +53,7 @@ those views are typical only.
 | Slice cells | the specification's setting of 76,000 (1.5 times allowed) | 39,843 synthesized, 49,227 routed at 128 partitions | `slice-route-6`, `slice-signoff-17` (size) |
 | Top cells | the specification's setting of 102,000 (1.5 times allowed) | 83,724 synthesized with the dealers' column buffers (50,785 without), 136,312 instances after placement's repair | `top-route-11` |
 | Slice setup slack at SS, placed | no worse than -47 ps | +34.60 ps at 128 partitions (+30.15 ps at 256); +3.50 ps after the tree | `slice-route-3`, `slice-place-2` |
-| Top setup slack at SS, placed | no worse than -47 ps | with the column buffers: -232.3 ps after the tree and -24.8 ps after its repair (the skid entries' gate enables), hold -1.26 ps; the placed figure was not read out (`top-route-11`); before them -26.7 ps placed at 128 partitions (`top-route-4`) and -0.87 ps after the tree, -48.1 ps on the global route (`top-route-6`) | `top-route-11`, `top-route-4`, `top-route-6` |
+| Top setup slack at SS, placed | no worse than -47 ps | with the column buffers moved, on `slice-route-6`'s views: -167.3 ps after the tree and -7.34 ps after its repair, hold -0.39 ps (`top-route-12`); before the move -232.3 ps and -24.8 ps, hold -1.26 ps (`top-route-11`); the placed figures were not read out; before them -26.7 ps placed at 128 partitions (`top-route-4`) and -0.87 ps after the tree, -48.1 ps on the global route (`top-route-6`) | `top-route-12`, `top-route-11`, `top-route-4`, `top-route-6` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS at 128 partitions, 28 checks passed, the die-area goal among them, on the layout of the flush queue's moved line, with the top's RTL in its bench | `slice-signoff-17` |
 | Top sign-off | SIGNOFF PASS | not signed off: the top with the column buffers (`top-route-11`) did not get past its global route; the last whole run (`top-signoff-8`, on `top-route-6`) ended in SIGNOFF OPEN with routing, ir, drc, lvs, slack, clocks and electrical open; on `top-route-9`, before any repair, a partial run found lvs clean and power passing, with slack (setup -84.4 ps, hold -108.4 ps) and slew (208 pins) open, and its routing, clocks and ir checks did not end | `top-signoff-8`, `top-signoff-9` |
 | Slice setup and hold, routed, SS and FF | no miss | setup +2.4 ps at SS in func, hold +10.0 ps at FF | `slice-signoff-17` |
@@ -64,7 +64,7 @@ those views are typical only.
 | Spine global route overflow | none | with the column buffers moved, 391 in 251 tiles in the placement's probe after the tree (route stage layers, 5 rounds), mostly at the AXI head's W register band (`top-place-17`); with them half way along their links 1,495 in 560 tiles, at x = 200 to 300 um (`top-route-11`); before them 0 on every layer at 128 partitions, with 13,986 nets of 100 um or more on M4 to M7 and a third of M4 kept from the global route (17,667 at 256, also 0) | `top-place-17`, `top-route-11`, `top-route-6`, `top-route-1` |
 | Top detailed route | no violation | not run with the column buffers (the global route of `top-route-11` ended with overflow); before them 0 after passes 0 to 6 on `top-route-10` (before:  95 left after passes 0 to 6, 93 of them rectangle-only spots where cell pins land on the wide clock nets' M4; the router's next pass, on guide tiles, outgrew the machine's 47 GB on `top-route-8`); the repair stage's route not yet run | `top-route-10`, `top-route-9` |
 | Slice clock insertion, skew | about 230 ps, 40 ps (plan) | every sink 201.0 to 232.3 ps at SS from the slice's pin, mean 220.5 ps, 31.3 ps of spread (103.3 ps before); port registers within 20.1 ps of their mean of 271.1 ps at SS | `slice-route-4`, `slice-signoff-10` |
-| Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | with the column buffers, estimated after the tree only: top registers 470.7 to 525.0 ps at WC with local nets at full resistance, 54.3 ps of skew (`top-route-11`); missed at SS on `top-route-9`: up to 611.3 ps with 103.4 ps of skew, which is the spread of the top's own registers (468.5 to 571.9 ps), each slice within 33.4 ps; FF passes (439.8 ps, 87.3 ps) | `make check-clock-insertion` on `top-route-9` |
+| Clock insertion, skew, both levels | 595 ps, 100 ps at SS and FF | with the column buffers, estimated after the tree only: top registers 472.8 to 537.4 ps at WC with local nets at full resistance, 64.6 ps of skew (`top-route-12`; 470.7 to 525.0 ps and 54.3 ps on `top-route-11`); missed at SS on `top-route-9`: up to 611.3 ps with 103.4 ps of skew, which is the spread of the top's own registers (468.5 to 571.9 ps), each slice within 33.4 ps; FF passes (439.8 ps, 87.3 ps) | `make check-clock-insertion` on `top-route-9` |
 | SLVT share | at most 35% | slice 5.25% (repair result), top 10.01%, overall 6.23% at 128 partitions | `make check-slvt` on `slice-route-3`, `top-route-6` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.25%; top VDD 1.80% in the drop analysis's log on `top-route-9`, whose ir check gave no verdict before the run was stopped (2.0844% and failing on `top-route-6`) | `slice-signoff-17`, `top-signoff-9`, `top-signoff-8` |
 | Scan shift, every chain | shifts its length | passes: the slice's 8 chains on `slice-route-6` (longest 1,126); the top's 16 on `top-route-6` | `make scan-shift-slice` on `slice-route-6`, `make scan-shift` on `top-route-6` |
@@ -182,8 +182,11 @@ and the B0 revision are not signed off, and release 1.0 is not declared.
   of slices 0 and 1 now stand over their column pins and those of slices 2
   and 3 together, which cut the placement's probe overflow after the tree
   from 1,592 to 391 (`top-place-17`, runs/rpu_top_place17.png). `top-route-12`
-  rebuilds the top with them on `slice-route-6`'s views (83,724 cells
-  synthesized) and has not reached its global route.
+  rebuilt the top with them on `slice-route-6`'s views: 83,724 cells
+  synthesized, its tree built with setup -7.34 ps and hold -0.39 ps after the
+  tree's repair and 64.6 ps of both-level skew estimated, and its global
+  route did not end before the session's runs were stopped, so it has no
+  overflow figure.
 - The B0 revision's bench passes on the mended RTL. The slice's ECO round is
   edited and proven on `slice-route-4`'s layout (`slice-b0-1`) but not
   routed, and it has not run on `slice-route-6`; the top's round, B0's
