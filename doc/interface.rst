@@ -45,7 +45,12 @@ A job proceeds as follows.
    ``core_clk`` cycles after it sees the last merge become idle, and 13
    cycles after the last fetcher, dealer or slice. When every slice is
    already idle, ``JOB_DONE`` is offered 15 ``core_clk`` cycles after the
-   last B handshake.
+   last B handshake. With ``rsp_ready`` high and no other response waiting,
+   its header then crosses the response FIFO's two synchronizer flip-flops,
+   its empty flag and the output register, and its handshake on ``rsp_*``
+   comes more than 15 ``core_clk`` periods plus four ``sched_clk`` periods
+   after the last B handshake, and at most one ``sched_clk`` period later:
+   19.06 ns to 20.31 ns at the nominal clocks.
 
 A job starts every round robin of the fetchers, dealers and merges at its
 first slice, so two equal jobs on a memory with fixed latency take exactly the

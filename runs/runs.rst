@@ -1070,4 +1070,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 83,724 synthesized; 4,524 padding and 1,667 hold buffers in the tree
-
+   * - done-delay-1
+     - rpu_top
+     - the delay from the last B handshake to JOB_DONE on the response port in the config run, on the RTL and on a copy whose job control keeps its quiet count (runs/done-delay-1.rst)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19.378 to 20.229 ns at seeds 1, 2, 3 and 6, inside 19.06 to 20.31 ns; the copy fails at 25.060 to 25.854 ns; sign-off's faults 2 of 2

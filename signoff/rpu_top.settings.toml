@@ -73,6 +73,12 @@ output_ns = [0.0, 2.5]
 patch = "tests/cases/decoder_no_rest.patch"
 fails = "bench"
 
+# Job control clears its count of idle cycles while a unit is busy; the
+# config run must catch a count that goes on from the last job.
+[[fault]]
+patch = "tests/cases/job_quiet_kept.patch"
+fails = "bench"
+
 # AXI fields that the interface fixes
 [[allow]]
 what = "constant_output"

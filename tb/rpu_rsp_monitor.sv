@@ -25,6 +25,7 @@ module rpu_rsp_monitor
   longint unsigned words_taken = 0;
   int unsigned     cut_packets = 0;
   int unsigned     abandoned_packets = 0;
+  realtime         done_time = 0;
 
   // Previous cycle, for the hold rule
   bit              waiting = 0;
@@ -58,6 +59,8 @@ module rpu_rsp_monitor
     end
 
     if (words.size() == 0) begin
+      if (word[63:56] == OP_JOB_DONE)
+        done_time = $realtime;
       if (reply_length(word[63:56]) == 0)
         fail($sformatf("response header %016x has an unknown opcode", word));
       if (word[63:56] == OP_ERROR && word[55:48] == ERR_CUT)

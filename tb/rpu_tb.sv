@@ -2762,6 +2762,33 @@ module rpu_tb;
       settle("a second JOB over the end of a job");
     endtask
 
+    // The same job alone, with nothing else on the response path. With B responses 12 cycles after their W,
+    // every slice is idle before the last B handshake, and the interface puts the JOB_DONE into the response
+    // FIFO 15 core_clk cycles after that handshake. The FIFO's write pointer then reaches the two synchronizer
+    // flip-flops, the read side's empty flag and the output register on the first four sched_clk edges after
+    // the write, and the monitor takes the header on the fifth. So the header's handshake on the response port
+    // comes more than 15 core_clk periods and four sched_clk periods after the last B handshake on either AXI
+    // port, and at most one sched_clk period later than that. Returns the delay in ns.
+    task automatic done_delay_pass(job_t job, output realtime delay);
+      rpu_packet done;
+      realtime last_response;
+      realtime earliest = 15 * core_period + 4 * SCHED_PERIOD;
+      realtime latest = earliest + SCHED_PERIOD;
+      job.tag = next_tag;
+      next_tag++;
+      pass_cursors();
+      start_job(job);
+      done = done_expect;
+      finish_job(0, 0, 0, done);
+      last_response = u_mem0.last_response_time > u_mem1.last_response_time ? u_mem0.last_response_time :
+                      u_mem1.last_response_time;
+      delay = u_rsp.done_time - last_response;
+      // Clock edges fall on whole picoseconds, so allow 2 ps
+      if (delay <= earliest - 0.002 || delay > latest + 0.002)
+        fail($sformatf("order: JOB_DONE of tag %02x reached the response port %0.3f ns after the last B %s",
+                       job.tag, delay, $sformatf("handshake, outside %0.3f to %0.3f ns", earliest, latest)));
+    endtask
+
     // Sweep the start of the traffic cycle by cycle over the last B responses, so that the decoder handles one
     // packet in the cycle in which the job completes
     task automatic test_order();
@@ -2771,6 +2798,8 @@ module rpu_tb;
       int straddled = 0;
       int taken_count = 0;
       int refused_count = 0;
+      realtime shortest;
+      realtime longest;
       memory_quiet(16);
       u_rsp.ready_percent = 100;
       junk_fields = 0;
@@ -2780,6 +2809,16 @@ module rpu_tb;
       keys_from(job, radixes);
       load_columns(job);
       model.split_rows(job);
+
+      note("the same job alone 4 times: JOB_DONE after the last B response");
+      for (int n = 0; n < 4; n++) begin
+        realtime delay;
+        done_delay_pass(job, delay);
+        shortest = n == 0 || delay < shortest ? delay : shortest;
+        longest = n == 0 || delay > longest ? delay : longest;
+      end
+      note($sformatf("JOB_DONE on the response port %0.3f to %0.3f ns after the last B handshake", shortest,
+                     longest));
 
       note("STATUS back to back from 0 to 39 cycles after the last W of a job");
       for (int offset = 0; offset < 40; offset++) begin

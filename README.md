@@ -46,7 +46,7 @@ those views are typical only.
 | Throughput, 16 B rows, uniform keys | at least 7.95 rows per cycle | 8.000 sustained (65,536 rows, reads answered 41 cycles after the AR handshake, a 4,096-cycle window in the steady state); 8.000 at every seed 1 to 8 for read latencies up to 58 cycles, 7.877 at 59 and 7.758 at 60 | bench `workload` in `make bench`, `sustain-3` |
 | Throughput, 32 B rows | 4 rows per cycle | 4.000 at each of the `rows32` run's eight key sets (six in window a, two in window b); window a (40,000 rows, job cycles 1,500 to 5,595, floor 16,368 appends): at least 16,383 appends over key sets 1 to 400, at least 16,381 with reads answered 58 cycles after the AR handshake; window b (200,000 rows, job cycles 40,000 to 44,095): 16,384 at key sets 1 to 100; window c (300,000 rows, 65,536 cycles, floor 262,128): 262,112 (3.9995) at key set 44, under the floor, and at least 262,143 at key sets 1 to 64 otherwise, mean 4.0000 | bench `rows32` in `make bench`, `sustain-3` |
 | Flush queue peak, workload | below 32 | 29 | bench `workload` in `top-quick-dealer` |
-| Bench on the RTL and the netlists | every run passes | 12 of 12 and the slice reset bench on the RTL, both revisions (`make bench`, 28.4 s of the 40 s budget); every gate-level run on the slice's synthesized and routed netlists, with the top's RTL; the top's netlists not run | `make bench`, `slice-signoff-17` (gatesim) |
+| Bench on the RTL and the netlists | every run passes | 12 of 12 and the slice reset bench on the RTL, both revisions; `make bench` took 32.9 to 42.3 s of processor time over five runs against its own 40 s budget, over it in one (`done-delay-1`); every gate-level run on the slice's synthesized and routed netlists, with the top's RTL; the top's netlists not run | `make bench`, `slice-signoff-17` (gatesim) |
 | Coverage, lines and branches | 90% at each level | top 100% and 99.39% (`top-quick-hurry`), slice 100% and 100% at 128 partitions (`slice-signoff-17`) | `top-quick-hurry`, `slice-signoff-17` |
 | Mutants (30 drawn, 20 control) | 85% and 70% caught | top 29 of 30 and 20 of 20 (`top-quick-hurry`), slice 30 of 30 and 16 of 20 at 128 partitions (`slice-signoff-17`); the top's survivor is an inverted clock at a column buffer entry's gate, which has no test, as has the slice's flush read wait slot that an earlier draw left alive (see Known weaknesses) | `top-quick-hurry`, `slice-signoff-17` |
 | Protocol models | no error, weak variants fail | passed | `make model` |
@@ -71,6 +71,7 @@ those views are typical only.
 | Four-state reset | no control output unknown | passes on the slice of `slice-route-6` and on the top of `top-route-6` | `make four-state-slice` on `slice-route-6`, `make four-state` on `top-route-6` |
 | Flat timing across the levels | clean, setup at SS, hold at SS and FF | not run on the mended top; hold at SS is now judged and has no figure yet; on `top-route-6`: func SS -28.0 ps (25 endpoints), func FF hold -43.6 ps (5,857), shift SS +5,981.3 ps, shift FF hold -92.3 ps (5,918) | `make check-flat-timing` on `top-route-6` |
 | Scan enable arrival | the tester's 2.5 ns, the arrival and SE setup within one 10 ns shift cycle | passes on `top-route-9`: the latest SE pin at 1,067.6 ps, 3,631.3 ps of the 10,000 ps needed, spread 499.2 ps (10,616.6 ps on `top-route-6`); not yet run on a repaired top | `make check-scan-enable` on `top-route-9` |
+| JOB_DONE after the last B response | the interface: offered 15 `core_clk` cycles after it, the header on `rsp_*` 19.06 to 20.31 ns after it at the nominal clocks | 19.378 to 20.229 ns over four equal jobs in each of seeds 1, 2, 3 and 6 of the `config` run (19.441 to 20.066 ns at seed 6, the run of `make bench`) | bench `config`, `done-delay-1` |
 | Flush bound | 8 cycles from a line's last append, with nothing else pending | 5 cycles on every slice, at both lines, 16 B and 32 B rows; an assertion checks it in every RTL run | bench `cursors` |
 | B0 throughput, 16 B rows | at least 7.95 rows per cycle | 8.000 sustained at seed 1 on the B0 RTL, 8.000 at seeds 1 to 8 up to 58 cycles of read latency; 32 B rows: 16,384 appends at key sets 1 to 300 of window a and 1 to 100 of window b, at least 262,143 at key sets 1 to 64 of window c | `make bench-b0`, `sustain-3` |
 | B0 slice round | at most 1% of the instances moved, no clock cell changed, equal to the B0 RTL | 0 of 42,405 moved, 583 cells added and 177 removed, clock tree unchanged, sign-off's equiv and frozen pass on the edited database; its route has not finished, and setup reads -280.0 ps on the yield path before it | `slice-b0-1` |
@@ -221,6 +222,10 @@ Every open item is a row in signoff/pending, with its figure and run.
   in the cycle after the first; an assertion checks it in RTL runs, but no
   formal proof covers it.
 - ROWS bits 30 and 31 cannot be reached from the top's bench.
+- The bench's processor time varies on this machine by more than its margin
+  under the 40 s budget: `make bench` took 32.9 to 42.3 s over five runs and
+  `make bench-b0` 33.0 to 40.7 s over four, each over the budget once, with
+  the unchanged `rows32` run alone at 14.0 to 18.8 s (`done-delay-1`).
 
 ## Tools
 
