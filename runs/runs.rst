@@ -1080,3 +1080,13 @@ FF. A dash means the stage did not produce the figure.
      - -
      - -
      - 19.378 to 20.229 ns at seeds 1, 2, 3 and 6, inside 19.06 to 20.31 ns; the copy fails at 25.060 to 25.854 ns; sign-off's faults 2 of 2
+   * - top-quick-delay
+     - both
+     - .ci/run on a clean clone of efb56e6 with an empty HOME (27 min 10 s): sign-off's lock, design, bench, coverage and mutants at both levels, the slice through global placement, the early checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed; top bench 16 of 16, coverage 100% and 99.39%, mutants 29 of 30 and 20 of 20 (survivor an inverted clock at a column buffer entry's gate); slice mutants 30 of 30 and 16 of 20
